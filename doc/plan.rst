@@ -1,0 +1,388 @@
+Yampa-ROB plan
+==============
+
+Yampa-ROB is the value-holding reorder buffer and retirement register file of
+one application core. It renames a group of four operations a cycle, hands
+their eight operands to the issue scheduler, collects results from four
+writeback buses and retires up to four operations a cycle into the
+architectural register file (ARF). It also carries the load-store unit's L2
+fill bus through one register stage. The block is hardened once, flat, on
+ASAP7 with top module ``yampa_rob``, and is placed twelve times in the SoC.
+It runs at 900 MHz at the slow corner (SS, 0.63 V, 100 C).
+
+What you see at the ports and registers is specified in the Yampa-ROB
+interface page, and the RTL units and their signals in the Yampa-ROB
+microarchitecture page. This page gives the floorplan, the clocking and the
+sizes and margins that the layout must hold. Every figure here is an estimate
+until a run replaces it, and the run records in ``runs/`` hold the measured
+figures.
+
+The banked value store follows "Study of reorder buffer in superscalar
+processors" (Zhang He, 2009). Section 3.1 of that paper shows why a ROB with
+2N operand reads and N writes a cycle grows too large as one multi-port file,
+and section 3.2 proposes both the split into single-port banks and a small
+set of retention latches with LRU replacement, which here is the result cache.
+The LRU order is kept as a short recent-use history, as in "An
+energy-efficient combining way selection technique for the instruction cache
+of superscalar processors" (Xie et al., 2011), whose abstract describes way
+history for a small associative store.
+
+Modes and corners
+-----------------
+
+================  ==============  ==========================================
+mode              ``clk`` period  derates
+================  ==============  ==========================================
+``func``          1111 ps         5% early and late OCV on cells and nets
+``func_aged``     1111 ps         OCV, and 5% late on every cell at the slow
+                                  corner and on clock cells at the fast corner
+``shift``         10 ns           as ``func``
+``shift_aged``    10 ns           as ``func_aged``
+================  ==============  ==========================================
+
+``pclk`` is 10 ns in every mode and asynchronous to ``clk``. The aging derate
+multiplies onto the OCV derate, so a late cell at the slow aged corner counts
+1.05 x 1.05 = 1.1025 times its library delay. The macros have only a typical
+Liberty view, so their delays take a further 10% derate and every figure that
+rests on them is an estimate.
+
+Cell and area estimate
+----------------------
+
+The target is about 49,000 placed standard cells, counted without fill, tap
+and decap cells, plus nine ``fakeregfile_64x64`` macros (1R1W, 64 x 64,
+8.36 x 28.0 um). Because the clock tree and repair add cells after synthesis,
+the synthesized scan netlist is planned at about 42,000 cells.
+
+=========================================  ==========  ==============
+part                                       cells       area (um2)
+=========================================  ==========  ==============
+scan flops (``SDFHx1``, 0.3645 um2 each)   10,000      3,650
+logic (ports, muxes, compares, queues)     32,000      4,350
+synthesized scan netlist                   42,000      8,000
+clock tree, hold and slew repair           5,000 to    about 600 to
+                                           9,000       1,100
+placed standard cells                      about
+                                           49,000
+nine macros (9 x 234.1 um2)                            2,107
+=========================================  ==========  ==============
+
+About 10,000 flops follow from the stores: the ARF (2,048), the write queues
+(about 2,500), the entry bits (about 1,900), the operand capture and output
+registers (about 1,100), the fill stage (288), the result cache (about 600),
+the alias table (288) and the pipeline, writeback and retirement registers.
+The first synthesis replaces this table.
+
+Core outline
+------------
+
+Utilization is the synthesized scan netlist's cell area plus the macro area,
+over the core area.
+
+.. code-block:: text
+
+   core area  = (8,000 + 2,107) / 0.47      = 21,504 um2
+   height     = sqrt(21,504 / 1.4)          = 123.9 um
+   width      = 1.4 x 123.9                 = 173.5 um
+   outline    = 175 x 125 um (21,875 um2)   -> 46.2% at the estimate
+
+The outline is rounded up to the row height (0.27 um) and the site width
+(0.054 um) by the floorplan script. The clock tree and repair cells bring the
+placed figure to about 50 to 55%, and that figure is always reported beside
+the 47%. The first synthesis corrects the cell area, and the outline is fixed
+at RTL freeze, after the result cache size below is chosen.
+
+Floorplan
+---------
+
+Data flows from east to west. Writebacks enter on the east edge, pass the
+write queues and the value banks, and leave as operands and retirements on
+the west edge. The core is split into five vertical regions.
+
+=========================  ===============  ==================================
+region                     x (um, approx.)  contents
+=========================  ===============  ==================================
+west band                  0 to 92          dispatch, operand and retirement
+                                            port registers, alias table next
+                                            to the dispatch registers, ARF
+                                            with its eight read multiplexers,
+                                            bank crossbar, D3 choice,
+                                            retirement, destination macro
+                                            beside the rename logic
+column A                   94 to 102.4      four operand copies, stacked
+logic band                 104 to 132       status bits, result cache, bank
+                                            arbitration, write queues, the
+                                            per-operand band value (below)
+column B                   134 to 142.4     four retirement copies, stacked
+east band                  144 to 175       writeback registers, credit
+                                            logic, APB and core registers,
+                                            fill bus channel
+=========================  ===============  ==================================
+
+Each column stacks four macros of 28 um with gaps of about 2 um, so it takes
+about 118 um of the 125 um height. Every macro is placed in R0, so its pins
+(all on its west edge, on M4) face west. Column A faces the crossbar. Column
+B faces the logic band, which writes it directly and reaches column A's pins
+over column A. The halo around each macro is 2 um, and it leaves room for the
+hold buffers that the macro inputs need (about five an input).
+
+The logic band needs about 2,300 um2 of cells with the band value registers,
+which is 66% of its 28 x 125 um. It is the densest region, and the trial
+placement's utilization by region is checked against it.
+
+The fill bus runs south to north in its own channel in the east band. The
+``fill_in`` and ``fill_out`` pins sit over the same x range of about 20 um on
+the vertical layers, and the 288 fill registers are fenced at mid height in
+that range. There the bus crosses only the east-west writeback nets, which
+use the other routing direction, and it stays out of the center, where the
+ARF ports, the crossbar and the writeback broadcast meet.
+
+========  ===================================================  ======
+edge      ports, in order along the edge                       pins
+========  ===================================================  ======
+west      dispatch at the top, next to the alias table, then   752
+          operands with ``clk`` and ``rst_n`` at mid height,
+          then retirement at the bottom
+east      writeback lanes 0 to 3, then ``cred_return``         312
+south     ``fill_in``                                          288
+north     ``fill_out`` over ``fill_in``, then APB with         405
+          ``pclk`` and ``presetn``, then test
+========  ===================================================  ======
+
+Inside each interface the pins go lane by lane, with the bits of one lane
+together in bit order, so that a neighbour's lane meets the block's lane. The
+west edge takes its 752 pins on M4 and M6 at two tracks apart, which uses
+about 72 um of its 125 um.
+
+Routing over the macro columns
+------------------------------
+
+Signals use M2 to M7 (M1 inside cells). M1 to M4 are blocked over a macro,
+and M6 is the only horizontal signal layer left there, so every east-west net
+crosses a column on M6. M6 has a pitch of 0.064 um, so a 118 um column has
+118 / 0.064 = 1,843 tracks. The power via stacks over the columns (below)
+take about 70 of them, leaving about 1,770.
+
+Column A is the binding one, because everything that joins the logic band
+to the west band crosses it. The count below assumes that the band merges
+the result cache value, the queue forwarding value and the writeback snoop
+into one registered 64-bit value per operand with a valid bit (the band
+value), and that the write masks are tied at each macro.
+
+==================================================  ==========  ==========
+nets crossing                                       column A    column B
+==================================================  ==========  ==========
+operand copies, write data, address and enable      284
+operand copies, read address and enable             28
+retirement copies, read data                        256
+retirement copies, read address and enable          28
+band value and its valid bit, 8 operands            520
+registered writebacks (value, tag, valid, code)                 308
+source tags and flags from rename                   80
+D2 selects, status and control                      about 110   about 40
+total                                               about       about
+                                                    1,310       350
+share of the 1,770 free tracks                      74%         20%
+==================================================  ==========  ==========
+
+Without the band value, the cache values, the queue forwarding values and
+the registered writebacks for the D3 wakeup cross separately, about 2,100
+nets, which is more than the column's 1,843 tracks. The RTL must therefore
+build the band value in D2 and D3 inside the band. The operand unit's capture
+register for bank data stays in the west band beside the crossbar.
+
+M6 power straps stop at the column edges, and M5 straps over the columns
+carry the macro supplies.
+
+Timing budget
+-------------
+
+The tightest case is a register-to-register path at the slow corner in
+``func_aged``.
+
+===============================================  ===========
+item                                             ps
+===============================================  ===========
+period                                           1111
+setup uncertainty                                -33
+clock skew (tree target)                         -80
+clock OCV (see below)                            -38
+flop clock-to-output and setup, derated          -124
+left for logic and wire, derated                 836
+divided by 1.05 x 1.05                           758
+===============================================  ===========
+
+A register path therefore has about 760 ps of logic and wire at library
+delay. The clock OCV item assumes that about 250 ps of the 350 ps insertion
+lies below the last common buffer, and that the launch side counts 1.1025
+times and the capture side 0.95 times, so 250 x (1.1025 - 0.95) = 38 ps.
+
+The tightest paths are known before synthesis:
+
+- the macro read (218 ps typical, 240 ps with the 10% derate) through the
+  crossbar and the D3 choice into the ``opnd_*`` registers, about 95 um of
+  wire from column A to the west edge,
+- the D2 done-bit selects (256 to 1) and cache compares that feed the macro
+  read address,
+- the alias loop with its same-group overrides and retirement clears.
+
+The aging derate takes up to 55 ps (5% of the period) from a full-length
+path. The trial placement is accepted at the slow aged corner when no path
+misses by more than 55 ps. Paths beyond that are fixed in the RTL before
+routing, because the fixed operand latency and the alias loop leave no stage
+to add.
+
+Every port has a register next to its pin. Input and output delays count from
+the mean clock arrival at the port registers, so each port register sees its
+own skew against that mean.
+
+====================  ========  =========  ===============================
+port group            delay     inside     what must fit inside
+                      (ps)      (ps)
+====================  ========  =========  ===============================
+``disp_*`` in         444       634        pin buffer, wire, setup
+``disp_ready`` out    444       634        clock-to-output, wire, buffer
+``opnd_*`` out        444       634        clock-to-output, wire, buffer
+``ret_*`` out         500       578        clock-to-output, wire, buffer
+``wb_*`` in           611       467        pin buffer, wire, setup at the
+                                           east edge registers only
+``cred_return`` out   611       467        clock-to-output, wire, buffer
+``fill_in`` in        556       522        62 um of wire to the mid
+                                           height fence, setup
+``fill_out`` out      500       578        62 um of wire from the fence
+``apb_*``             5000      4967       synchronizer side, relaxed
+====================  ========  =========  ===============================
+
+The inside share is the period less the external delay and the 33 ps
+uncertainty. The writeback inputs arrive 611 ps into the cycle, so they feed
+only the registers at the east edge.
+
+Clock tree
+----------
+
+``clk`` enters the west edge at mid height. The trunk runs east from the pin
+on M5 and M6 under a non-default rule (double width and spacing) to a
+balanced set of taps, and the tree builder balances below the taps on M1 to
+M4. No trunk segment runs below M5, and the clock wire length is reported
+per layer to show it.
+
+==================================  ==========
+target                              value
+==================================  ==========
+insertion delay, slow aged corner   350 ps
+skew                                80 ps
+transition on clock nets            60 ps
+clock gates (kit ICG, wrapped)      about 20
+gate stages to every leaf           1
+==================================  ==========
+
+The sinks are about 10,000 flops and the 18 clock pins of the nine macros.
+The macro clock pins hang on the register tree, next to their own port
+registers, so that the macros are not clocked early. Gating is coarse (ARF
+write ports, queue and cache entry groups, the 256 fill data registers under
+the fill valid bit), and ungated groups pass through an enabled gate of the
+same cell, so every leaf sits behind the same depth. With about 25 sinks a
+leaf buffer at 60 ps, the tree has about 400 leaf buffers and three or four
+trunk levels, which fits the 350 ps target.
+
+``pclk`` enters the north edge with APB and clocks about 150 flops in the east
+band. Scan shift runs both clocks at 10 ns.
+
+Power grid and IR drop
+----------------------
+
+The grid has M1 and M2 rails on every row (0.27 um), M5 straps over the rows
+and the macros, M6 straps over the rows only, and M8 and M9 as the main mesh,
+fed at the block's M9 pins. The macros' supply pins are M4 stripes, which the
+M5 straps over them reach directly.
+
+The power estimate is 27 mW for the macros (9 x 3 mW) and about 30 mW for
+the logic at 900 MHz, which is replaced by the workload's activity once the
+testbench runs. At 0.63 V that is about 90 mA.
+
+The limit is 3% of 0.63 V, so 18.9 mV on each rail (VDD and VSS), measured
+from the block's M9 pins. The SoC grid's own drop to those pins comes on
+top, and it is the SoC's share, not the block's.
+
+==========================================  ============
+segment, each rail                          budget (mV)
+==========================================  ============
+M8 and M9 mesh from the pins                3
+M5 and M6 straps over the rows              5
+M1 and M2 rails between M5 straps           7
+reserve                                     3.9
+cell path total                             18.9
+M5 straps over a macro, between stacks      4
+==========================================  ============
+
+A macro draws 3 mW / 0.63 V = 4.8 mA, and a column of four draws 19 mA.
+Because the M6 straps stop at the columns, the M5 straps over a column must
+be tied to the M8 straps by via stacks over the column itself. An M5 strap of
+0.12 um has about 3.9 ohm/um (the kit's 19.3 ohm/um at 0.024 um), so with
+four straps a rail over a macro:
+
+.. code-block:: text
+
+   fed only at the column ends:  19 mA x (3.9 x 118 / 4) / 8   = 274 mV
+   fed in the macro gaps:        4.8 mA x (3.9 x 30 / 4) / 8   =  17 mV
+   stacks every 10 um:           1.7 mA x (3.9 x 10 / 4) / 8   =   2 mV
+
+M8 straps therefore cross each column at 10 um or less for each rail, with a
+via stack to every M5 strap under them. Each stack row costs about three M6
+tracks, which is the 70 tracks taken in the crossing count above. The kit
+gives M8 and M9 no resistance, so their share is a margin for the vias.
+
+Result cache size
+-----------------
+
+``RESULT_CACHE_ENTRIES`` is planned at 8 and may be set from 4 to 16. It only
+changes how many bank reads a group needs, never the throughput without bank
+conflicts. It is used to bring the placed cell count nearest 49,000. One
+entry costs about 750 cells, so the range moves the count by about -3,000 to
++6,000 from the planned 8 entries.
+
+1. Synthesize the scan netlist at 4, 8 and 16 entries, and take the cost of
+   one entry from the slope.
+2. Add the growth from synthesis to placement, measured at the first trial
+   placement (5,000 to 9,000 cells until then).
+3. Choose the entry count from 4 to 16 whose predicted placed count is
+   nearest 49,000. If two are equally near, take the larger.
+4. Freeze the outline at 47% with that count, at RTL freeze.
+
+Verification
+------------
+
+The specification and a reference model come before the RTL, and the
+self-checking testbench is written from the specification by someone other
+than the RTL's author.
+
+========================================  ===================================
+check                                     what it shows
+========================================  ===================================
+sustained workload, no bank conflicts     ``FIGURE dispatch_ops_per_cycle``
+                                          and ``FIGURE retire_ops_per_cycle``
+                                          at 4.0 over a steady window, and
+                                          the activity for power
+random traffic                            bank conflicts of two to four reads,
+                                          full ROB, queue back-pressure,
+                                          flushes, exceptions, invalid slots
+                                          and APB, every value checked
+resets                                    each reset alone in mid-traffic,
+                                          and an access in the first cycle
+                                          after it ends
+scan shift simulation                     every chain flushed end to end
+four-state simulation                     no unknown control output after
+                                          reset
+trial placement                           aged timing within 55 ps,
+                                          congestion over column A,
+                                          utilization by region
+first clock tree                          skew, insertion, gate depth, clock
+                                          wire per layer
+sign-off                                  timing in every mode fresh and
+                                          aged, hold at the fast corner fresh
+                                          and aged, IR drop, DRC and LVS
+========================================  ===================================
+
+CI holds the placed design to this plan (utilization, keep-outs, pin sides,
+macro orientation, scan chains, routing layers). The block has no memory or
+link protocol as its main job, so no protocol model is written.
