@@ -135,13 +135,12 @@ module yampa_rob
 
   // Configuration and events
   logic        cfg_cache_en;
-  logic        cfg_count_en;
   logic [3:0]  conflict_event;
 
   // Clock domain crossing
   logic        core_alive;
   logic        csr_req;
-  logic [35:0] csr_req_data;
+  logic [5:0]  csr_req_data;
   logic        csr_ack;
   logic [31:0] csr_ack_data;
   logic        ctrl_req;
@@ -252,6 +251,7 @@ module yampa_rob
     .clk             (clk),
     .rst             (rst),
     .flush           (flush),
+    .scan_en         (scan_en),
     .d2_valid        (d2_valid),
     .d2_group        (d2_group),
     .d2_slot_valid   (d2_slot_valid),
@@ -288,7 +288,7 @@ module yampa_rob
 
   // Result cache
   yampa_rob_result_cache #(
-    .ENTRIES (RESULT_CACHE_ENTRIES)
+    .RESULT_CACHE_ENTRIES (RESULT_CACHE_ENTRIES)
   ) u_result_cache (
     .clk             (clk),
     .rst             (rst),
@@ -575,8 +575,7 @@ module yampa_rob
     .err_free       (err_free),
     .err_dup        (err_dup),
     .conflict_event (conflict_event),
-    .cfg_cache_en   (cfg_cache_en),
-    .cfg_count_en   (cfg_count_en)
+    .cfg_cache_en   (cfg_cache_en)
   );
 
   // Chains are stitched in the layout
