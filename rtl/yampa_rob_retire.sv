@@ -47,6 +47,7 @@ module yampa_rob_retire
 
   // Head pointer
   logic [5:0]  head;
+  logic [5:0]  head_next_group;
   logic [1:0]  offset;
   logic        advanced;
 
@@ -82,6 +83,8 @@ module yampa_rob_retire
   logic        release_block;
 
   // Keep registered copies, so the head loop sees only a 2:1 choice
+  assign head_next_group = head + 6'd1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       current_live <= 1'b0;
@@ -89,7 +92,7 @@ module yampa_rob_retire
     end
     else begin
       current_live <= st_group_live[head];
-      following_live <= st_group_live[head + 6'd1];
+      following_live <= st_group_live[head_next_group];
     end
   end
 
@@ -97,9 +100,9 @@ module yampa_rob_retire
     current_valid <= st_slot_valid[4*head +: 4];
     current_done <= st_done[4*head +: 4];
     current_code <= st_code[16*head +: 16];
-    following_valid <= st_slot_valid[4*(head + 6'd1) +: 4];
-    following_done <= st_done[4*(head + 6'd1) +: 4];
-    following_code <= st_code[16*(head + 6'd1) +: 16];
+    following_valid <= st_slot_valid[4*head_next_group +: 4];
+    following_done <= st_done[4*head_next_group +: 4];
+    following_code <= st_code[16*head_next_group +: 16];
   end
 
   assign live = advanced ? following_live : current_live;
