@@ -404,7 +404,7 @@ holds. From cycle ``F``:
 - rename finds no producer in flight for any register, so the next group
   reads every source from the ARF;
 - ``disp_ready`` is low in cycles ``F`` to ``F+17`` and rises once, in
-  addition, every write queue is empty, at the latest eight cycles after the
+  addition, every write queue is empty, at the latest twelve cycles after the
   last discarded writeback was presented.
 
 The scheduler and the load-store unit see ``ret_flush`` and kill the
@@ -499,7 +499,8 @@ cycles, and a group offered in its first high cycle is taken.
    * - ``presetn`` alone
      - ``CTRL`` returns to 0x3 and the core takes it within 16 ``pclk``
        cycles of the end of the reset, between two groups. ``apb_pready``
-       is low during the reset. An access cut short by the reset may or may
+       is low from the second ``pclk`` edge after ``presetn`` falls until
+       the reset ends. An access cut short by the reset may or may
        not take effect. The core side keeps running.
 
 Test
