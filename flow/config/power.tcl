@@ -1,0 +1,47 @@
+# Power grid settings
+
+# Rails along the rows on M1 and M2
+set rail_width 0.018
+
+# M5 straps run over rows and macros. A macro's supply pins are M4 stripes
+# across its whole width, so every M5 strap over it lands on them.
+set m5_width 0.12
+set m5_pitch 4.32
+set m5_offset 0.72
+
+# M6 straps run over the rows and stop at the macro halos. They climb to M9
+# in the middle of the gaps between M8 straps, because M8 keeps one micron
+# from its wide straps. The stacks keep to four columns of cuts, so that
+# their M7 pads leave most M7 tracks through.
+set m6_width 0.576
+set m6_pitch 10.8
+set m6_offset 5.4
+set m6_stack_columns 4
+
+# Over a macro the M5 straps are wider and climb straight to M8. Their
+# stacks keep to four rows of cuts, so that their M6 pads leave the M6
+# tracks across the macro columns free.
+set macro_m5_width 0.504
+set macro_stack_rows 4
+
+# Main mesh, block pins on M9
+set m8_width 1.6
+set m8_pitch 10.8
+set m8_offset 2.7
+set m9_width 1.6
+set m9_pitch 10.8
+set m9_offset 2.7
+
+# Via arrays above M5 keep their cuts apart for the deck's V6 to V8 spacing
+set upper_cut_pitch 0.114
+
+# Keep the M6 straps this far from a macro
+set macro_grid_halo 1.0
+
+# Feed points. The package places a VDD and a VSS bump every
+# bump_pitch um in both directions, the VSS grid moved by half a pitch in x,
+# each with a square pad of bump_pad um over the M9 straps. Every M9 strap
+# of the net under a pad is a source at the pad's centre line.
+set bump_pitch 50.0
+set bump_offset 25.0
+set bump_pad 16.0
