@@ -78,3 +78,85 @@ proc macro_insts {} {
   }
   return $macros
 }
+
+# Routing layers and global routing capacity, set afresh in every session
+proc set_layers {} {
+  set_routing_layers -signal $::signal_layers -clock $::clock_trunk_layers
+  set_global_routing_layer_adjustment $::signal_layers $::layer_adjustment
+}
+
+# Stop on what the CI flow must not let through: an unconstrained
+# endpoint, an illegal placement or a supply pin on no net
+proc check_stage {name} {
+  tee -variable setup -quiet {check_setup -unconstrained_endpoints -no_clock}
+  puts $setup
+  check_setup -verbose -unconstrained_endpoints -no_clock > $::report_dir/${name}_check_setup.rpt
+  if {[regexp -nocase {unconstrained|unclocked|no clock} $setup]} {
+    error "$name: the constraints leave endpoints or registers untimed"
+  }
+  check_placement -verbose -report_file_name $::report_dir/${name}_placement.rpt
+  set open 0
+  foreach inst [[block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+        incr open
+      }
+    }
+  }
+  if {$open > 0} {
+    error "$name: $open supply pins are on no net"
+  }
+  puts "$name: constraints, placement and supplies checked"
+}
+
+# Run report commands, each printed to the log and appended to one file
+proc report_into {file commands} {
+  file delete -force $file
+  foreach command $commands {
+    tee -append -file $file $command
+  }
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Clock nets from the clock ports through buffers, inverters and clock
+# gates, each marked leaf when it reaches a register or macro clock pin and
+# trunk otherwise
+proc clock_nets {ports} {
+  set nets [dict create]
+  set queue {}
+  foreach port $ports {
+    set net [[[block] findBTerm $port] getNet]
+    if {$net ne "NULL"} {
+      lappend queue $net
+    }
+  }
+  while {$queue ne {}} {
+    set queue [lassign $queue net]
+    if {[dict exists $nets $net]} {
+      continue
+    }
+    set role trunk
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isSequential] && ![regexp {^ICG} [$master getName]]} {
+        set role leaf
+      } elseif {[regexp {^(BUF|INV|ICG)} [$master getName]]} {
+        set output [[$inst getFirstOutput] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      }
+    }
+    dict set nets $net $role
+  }
+  return $nets
+}

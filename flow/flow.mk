@@ -80,12 +80,18 @@ $(FLOW_DIR)/6_route.hash: $(route_inputs) FORCE ; $(content_hash)
 $(FLOW_DIR)/6_final.hash: $(final_inputs) FORCE ; $(content_hash)
 
 $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/1_floorplan.hash ; $(call run_stage,1_floorplan)
-$(FLOW_DIR)/2_power.odb: $(FLOW_DIR)/2_power.hash ; $(call run_stage,2_power)
-$(FLOW_DIR)/3_scan.odb: $(FLOW_DIR)/3_scan.hash ; $(call run_stage,3_scan)
-$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_place.hash ; $(call run_stage,4_place)
-$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.hash ; $(call run_stage,5_cts)
-$(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/6_route.hash ; $(call run_stage,6_route)
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.hash ; $(call run_stage,6_finish)
+$(FLOW_DIR)/2_power.odb: $(FLOW_DIR)/2_power.hash | $(FLOW_DIR)/1_floorplan.odb
+	$(call run_stage,2_power)
+$(FLOW_DIR)/3_scan.odb: $(FLOW_DIR)/3_scan.hash | $(FLOW_DIR)/2_power.odb
+	$(call run_stage,3_scan)
+$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_place.hash | $(FLOW_DIR)/3_scan.odb
+	$(call run_stage,4_place)
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.hash | $(FLOW_DIR)/4_place.odb
+	$(call run_stage,5_cts)
+$(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/6_route.hash | $(FLOW_DIR)/5_cts.odb
+	$(call run_stage,6_route)
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.hash | $(FLOW_DIR)/6_route.odb
+	$(call run_stage,6_finish)
 
 # Stage targets
 floorplan: $(FLOW_DIR)/1_floorplan.odb

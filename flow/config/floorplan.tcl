@@ -5,15 +5,6 @@ set target_utilization 0.47
 set outline_aspect 1.4
 set core_margin 1.08
 
-# Flops that the scan swap replaces, with their scan twins
-set scan_twins {
-  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
-  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
-  DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
-  DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
-  DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
-}
-
 # Macros by instance name
 set operand_macro_pattern {u_bank([0-3])_operand}
 set retire_macro_pattern {u_bank([0-3])_retire}

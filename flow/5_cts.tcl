@@ -1,0 +1,171 @@
+# Clock tree
+
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/config/place.tcl
+source $flow_dir/config/cts.tcl
+load_stage 4_place
+set_layers
+
+# Take the macro clock pins off the clock nets. The tree builder would put
+# them on a tree of their own, clocked well before the registers.
+set macro_clock_pins {}
+foreach inst [macro_insts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [regexp {clk} [[$iterm getMTerm] getName]]} {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend macro_clock_pins [list $iterm [[$iterm getNet] getName]]
+        $iterm disconnect
+      }
+    }
+  }
+}
+puts "clock tree: [llength $macro_clock_pins] macro clock pins held back"
+
+# Build the trees with clock wires priced on M5
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -max_skew $clock_max_skew -sink_clustering_size $clock_sink_cluster -apply_ndr none
+
+# Find the clock port behind a net through buffers and inverters, or ""
+# where the path passes a clock gate
+proc ungated_port {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstDriverTerm]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    if {[string match *dbBTerm* $driver]} {
+      return [$driver getName]
+    }
+    set cell [$driver getInst]
+    if {![regexp {^(BUF|INV)} [[$cell getMaster] getName]]} {
+      return ""
+    }
+    set net [[$cell getFirstInput] getNet]
+  }
+  return ""
+}
+
+# Leaf buffers of the tree that drive registers of a port's clock with no
+# clock gate behind them
+proc leaf_buffers {port} {
+  set leaves {}
+  foreach inst [[block] getInsts] {
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst getFirstOutput] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set drives_register 0
+    foreach iterm [$output getITerms] {
+      if {[string match SDF* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set drives_register 1
+        break
+      }
+    }
+    if {$drives_register && [ungated_port [[$inst getFirstInput] getNet]] eq $port} {
+      lappend leaves [list $inst {*}[centre $inst]]
+    }
+  }
+  return $leaves
+}
+
+# Give each macro a clock buffer of its own beside its clock pins, fed from
+# the net that feeds the nearest leaf buffer, so that the macro is clocked
+# at the level of the registers around it
+set macro_pins [dict create]
+foreach entry $macro_clock_pins {
+  lassign $entry iterm net_name
+  dict lappend macro_pins [[$iterm getInst] getName] $entry
+}
+set leaves [dict create]
+set index 0
+dict for {macro_name entries} $macro_pins {
+  set macro [[block] findInst $macro_name]
+  set port [ungated_port [[block] findNet [lindex $entries 0 1]]]
+  if {$port eq ""} {
+    error "the clock pins of $macro_name were not on an ungated clock"
+  }
+  if {![dict exists $leaves $port]} {
+    dict set leaves $port [leaf_buffers $port]
+  }
+  set pin_box [[lindex $entries 0 0] getBBox]
+  set x [expr {[um [[$macro getBBox] xMin]] - $macro_clock_offset}]
+  set y [um [$pin_box yMin]]
+  set best ""
+  set best_distance 1e9
+  foreach leaf [dict get $leaves $port] {
+    lassign $leaf leaf_inst leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $leaf_inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf buffer of $port near $macro_name"
+  }
+  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $macro_clock_buffer] "clock_macro_buffer_$index"]
+  set net [odb::dbNet_create [block] "clock_macro_net_$index"]
+  $buffer setLocation [dbu $x] [dbu $y]
+  $buffer setPlacementStatus PLACED
+  [$buffer getFirstInput] connect [[$best getFirstInput] getNet]
+  [$buffer getFirstOutput] connect $net
+  foreach entry $entries {
+    [lindex $entry 0] connect $net
+  }
+  puts [format "clock tree: %s clocked by %s beside it, fed like %s %.1f um away" \
+    $macro_name [$buffer getName] [$best getName] $best_distance]
+  incr index
+}
+
+# Buffer the clock nets that the macro buffers lengthened
+estimate_parasitics -placement
+repair_clock_nets
+
+# Give the trunk nets, which drive no register or macro clock pin, the
+# trunk rule
+create_ndr -name $trunk_rule -width $trunk_width -spacing $trunk_spacing
+set rule [[block] findNonDefaultRule $trunk_rule]
+set trunks 0
+dict for {net role} [clock_nets $clock_ports] {
+  if {$role eq "trunk"} {
+    $net setNonDefaultRule $rule
+    incr trunks
+  }
+}
+puts "clock tree: $trunks trunk nets on $trunk_rule"
+
+# Time against the built tree: the constraints then count port delays from
+# the tree's mean arrival
+read_constraints 1
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+
+# Repair setup, then hold at the fast corner fresh and aged
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+read_constraints 1 $::env(AGED_SDC)
+repair_timing -hold -hold_margin $hold_margin
+read_constraints 1
+
+# Legalize
+detailed_placement
+global_connect
+check_stage 5_cts
+
+estimate_parasitics -placement
+report_into $report_dir/5_cts.rpt {
+  report_design_area
+  report_clock_skew
+  report_clock_latency
+  {report_worst_slack -max}
+  {report_tns -max}
+  {report_worst_slack -min}
+  {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+}
+
+save_stage 5_cts

@@ -1,0 +1,28 @@
+# Clock tree settings
+
+set clock_ports {clk pclk}
+
+# Tree cells, all LVT
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# Targets in ps: 80 ps of skew and about 350 ps of insertion delay. The
+# tree builder is held to 60 ps, because registers on port paths must stay
+# within 55 ps of their mean arrival.
+set clock_max_skew 60
+set clock_sink_cluster 24
+
+# Trunk nets get twice the width and spacing on M5 and M6, which are the
+# only layers they route on
+set trunk_rule clock_trunk
+set trunk_width {M1:M4 *1 M5:M6 *2 M7:Pad *1}
+set trunk_spacing {M1:M4 *1 M5:M6 *2 M7:Pad *1}
+
+# Timing repair after the tree, in ps
+set setup_margin 0
+set hold_margin 5
+
+# Each macro gets a clock buffer of its own, this far west of it in front
+# of its pins. Its two clock pins load it with 50 fF.
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_offset 3.0
