@@ -22,9 +22,12 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 repair_design -max_utilization $repair_max_utilization
 
-# Legalize
+# Legalize, improve, and repair once more what the moves broke
 detailed_placement
 improve_placement
+estimate_parasitics -placement
+repair_design -max_utilization $repair_max_utilization
+detailed_placement
 global_connect
 check_stage 4_place
 

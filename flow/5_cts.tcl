@@ -147,10 +147,7 @@ report_clock_latency
 
 # Repair setup, then hold at the fast corner fresh and aged
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-read_constraints 1 $::env(AGED_SDC)
-repair_timing -hold -hold_margin $hold_margin
-read_constraints 1
+repair_hold $hold_margin
 
 # Legalize
 detailed_placement

@@ -51,6 +51,7 @@ proc load_stage {name {clock_tree_built 0}} {
 # Write the DEF first and move the database in last, so that a stage that
 # stops half way leaves no database that make would take as done.
 proc save_stage {name} {
+  write_verilog $::build_dir/$name.v
   write_def $::build_dir/$name.def
   write_db $::build_dir/$name.tmp.odb
   file rename -force $::build_dir/$name.tmp.odb $::build_dir/$name.odb
@@ -159,4 +160,61 @@ proc clock_nets {ports} {
     dict set nets $net $role
   }
   return $nets
+}
+
+# Repair hold under each fresh mode's constraints, then under the flow's
+# own, which carry the aging derate and leave the scan pins free
+proc repair_hold {margin} {
+  foreach sdc $::env(FRESH_SDCS) {
+    read_constraints 1 $sdc
+    repair_timing -hold -hold_margin $margin
+  }
+  read_constraints 1
+  repair_timing -hold -hold_margin $margin
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return $bterm
+    }
+  }
+  return "NULL"
+}
+
+proc is_buffer_or_inverter {master} {
+  return [regexp {^(BUF|INV|HB)} [$master getName]]
+}
+
+# Follow a register's clock back to its port through clock gates,
+# buffers and inverters
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    if {[string match *dbBTerm* $driver]} {
+      return [$driver getName]
+    }
+    set cell [$driver getInst]
+    set master [$cell getMaster]
+    if {[regexp {^ICG} [$master getName]]} {
+      set net [[$cell findITerm CLK] getNet]
+    } elseif {[is_buffer_or_inverter $master]} {
+      set net [[$cell findITerm A] getNet]
+    } else {
+      error "the clock of [$inst getName] passes [$cell getName], a [$master getName]"
+    }
+  }
+  error "the clock of [$inst getName] could not be followed to a port"
 }

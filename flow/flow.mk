@@ -4,9 +4,9 @@ FLOW_DIR      ?= build/flow
 FLOW_THREADS  ?= 8
 DESIGN_TOP    ?= yampa_rob
 NETLIST       ?= build/synth/yampa_rob.v
-FLOW_SDC      ?= constraints/yampa_rob_func.sdc
+FLOW_SDC      ?= constraints/yampa_rob_flow.sdc
 AGED_SDC      ?= constraints/yampa_rob_func_aged.sdc
-SHIFT_SDC     ?= constraints/yampa_rob_shift.sdc
+FRESH_SDCS    ?= constraints/yampa_rob_func.sdc constraints/yampa_rob_shift.sdc
 OPENROAD      ?= openroad
 KLAYOUT       ?= klayout
 
@@ -21,6 +21,7 @@ CELL_GDS      ?= $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$
 LAYER_MAP     ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
 TRACKS_TCL    ?= $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 RC_TCL        ?= $(PLATFORM_DIR)/setRC.tcl
+RCX_RULES     ?= $(PLATFORM_DIR)/rcx_patterns.rules
 vt_name        = $(patsubst L,LVT,$(patsubst R,RVT,$(patsubst SL,SLVT,$(1))))
 vt_libs        = $(foreach vt,$(call vt_name,$(VT_FLAVORS)),\
                    $(KIT_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib \
@@ -31,14 +32,15 @@ vt_libs        = $(foreach vt,$(call vt_name,$(VT_FLAVORS)),\
 SLOW_LIBS     ?= $(call vt_libs,SS) $(KIT_DIR)/fakeregfile_64x64.lib
 FAST_LIBS     ?= $(call vt_libs,FF) $(KIT_DIR)/fakeregfile_64x64.lib
 
-export FLOW_DIR FLOW_THREADS DESIGN_TOP NETLIST FLOW_SDC AGED_SDC SHIFT_SDC
+export FLOW_DIR FLOW_THREADS DESIGN_TOP NETLIST FLOW_SDC AGED_SDC FRESH_SDCS
 export TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS TRACKS_TCL RC_TCL
-export CELL_GDS LAYER_MAP
+export CELL_GDS LAYER_MAP RCX_RULES
 
 # Inputs of each stage, hashed by content
 flow_common      = flow/common.tcl
 floorplan_inputs = flow/1_floorplan.tcl flow/config/floorplan.tcl flow/pins.tcl \
-                   doc/interface.rst $(NETLIST) $(FLOW_SDC) $(flow_common) \
+                   doc/interface.rst $(NETLIST) $(FLOW_SDC) $(AGED_SDC) $(FRESH_SDCS) \
+                   $(wildcard constraints/*.tcl) $(flow_common) \
                    flow/config/design.tcl $(SLOW_LIBS) $(FAST_LIBS)
 power_inputs     = flow/2_power.tcl flow/config/power.tcl $(FLOW_DIR)/1_floorplan.hash
 scan_inputs      = flow/3_scan.tcl flow/config/scan.tcl flow/scan_swap.tcl \
@@ -46,7 +48,7 @@ scan_inputs      = flow/3_scan.tcl flow/config/scan.tcl flow/scan_swap.tcl \
 place_inputs     = flow/4_place.tcl flow/config/place.tcl $(FLOW_DIR)/3_scan.hash
 cts_inputs       = flow/5_cts.tcl flow/config/cts.tcl $(FLOW_DIR)/4_place.hash
 route_inputs     = flow/6_route.tcl flow/config/route.tcl $(FLOW_DIR)/5_cts.hash
-final_inputs     = flow/6_finish.tcl flow/merge_gds.py flow/config/route.tcl \
+final_inputs     = flow/6_finish.tcl flow/config/route.tcl \
                    $(FLOW_DIR)/6_route.hash
 
 # Write a hash file only when its content changes, so that make follows
@@ -68,8 +70,7 @@ define run_stage
 	if [ $$status -ne 0 ]; then tail -30 $(FLOW_DIR)/logs/$(1).log; exit $$status; fi
 endef
 
-.PHONY: FORCE floorplan power scan place cts route final flow-picture flow-reports \
-        check-floorplan check-floorplan-bad flow-clean
+.PHONY: FORCE floorplan power scan place cts route final flow-picture check-floorplan flow-clean
 
 $(FLOW_DIR)/1_floorplan.hash: $(floorplan_inputs) FORCE ; $(content_hash)
 $(FLOW_DIR)/2_power.hash: $(power_inputs) FORCE ; $(content_hash)
@@ -93,6 +94,15 @@ $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/6_route.hash | $(FLOW_DIR)/5_cts.odb
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.hash | $(FLOW_DIR)/6_route.odb
 	$(call run_stage,6_finish)
 
+# Merge the cells' layout into the final DEF. The register file macros have
+# no layout of their own and stay empty.
+EMPTY_CELLS ?= ^fakeregfile_
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/merge_gds.py
+	@echo "merge 6_final.gds"
+	@DESIGN_TOP=$(DESIGN_TOP) EMPTY_CELLS='$(EMPTY_CELLS)' MERGE_DEF=$(FLOW_DIR)/6_final.def \
+	  MERGE_GDS=$(FLOW_DIR)/6_final.gds $(KLAYOUT) -zz -r flow/merge_gds.py \
+	  > $(FLOW_DIR)/logs/6_merge.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/6_merge.log; exit 1; }
+
 # Stage targets
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 power: $(FLOW_DIR)/2_power.odb
@@ -100,33 +110,44 @@ scan: $(FLOW_DIR)/3_scan.odb
 place: $(FLOW_DIR)/4_place.odb flow-place-reports check-floorplan
 cts: $(FLOW_DIR)/5_cts.odb flow-cts-reports
 route: $(FLOW_DIR)/6_route.odb
-final: $(FLOW_DIR)/6_final.odb flow-final-reports flow-picture
+final: $(FLOW_DIR)/6_final.gds flow-final-reports flow-picture
 
-# Reports of the project's own
-REPORT_RUN = $(PNR) -exit
-report_env = STAGE_DB=$(FLOW_DIR)/$(1).odb STAGE_DEF=$(FLOW_DIR)/$(1).def
+# Reports and checks of the project's own, on a stage's database. After
+# placement they only inform, and the floorplan check alone stops the CI
+# flow; after routing every one of them must pass.
+stage_script = STAGE_DB=$(FLOW_DIR)/$(1).odb $(2) $(PNR) -exit scripts/$(3).tcl
 
-.PHONY: flow-place-reports flow-cts-reports flow-final-reports
+.PHONY: flow-place-reports flow-cts-reports flow-final-reports flow-script
 flow-place-reports: $(FLOW_DIR)/4_place.odb
-	@$(call report_env,4_place) REPORT_SDC=$(AGED_SDC) $(REPORT_RUN) scripts/report_timing.tcl
-	@$(call report_env,4_place) $(REPORT_RUN) scripts/report_utilization.tcl
-	@$(call report_env,4_place) $(REPORT_RUN) scripts/report_vt_share.tcl
+	-@$(call stage_script,4_place,REPORT_SDC=$(AGED_SDC) REPORT_CORNER=slow,report_timing)
+	-@$(call stage_script,4_place,REPORT_SDC=$(AGED_SDC) REPORT_CORNER=fast,report_timing)
+	-@$(call stage_script,4_place,,report_utilization)
+	-@$(call stage_script,4_place,,report_vt_share)
 
 flow-cts-reports: $(FLOW_DIR)/5_cts.odb
-	@$(call report_env,5_cts) $(REPORT_RUN) scripts/report_clock_tree.tcl
-	@$(call report_env,5_cts) $(REPORT_RUN) scripts/report_transitions.tcl
+	-@$(call stage_script,5_cts,REPORT_CORNER=slow,report_clock_tree)
+	-@$(call stage_script,5_cts,REPORT_CORNER=fast,report_clock_tree)
+	-@$(call stage_script,5_cts,REPORT_CORNER=slow,report_transitions)
 
 flow-final-reports: $(FLOW_DIR)/6_final.odb
-	@$(call report_env,6_final) REPORT_SDC=$(AGED_SDC) $(REPORT_RUN) scripts/report_timing.tcl
-	@$(call report_env,6_final) $(REPORT_RUN) scripts/report_utilization.tcl
-	@$(call report_env,6_final) $(REPORT_RUN) scripts/report_vt_share.tcl
-	@$(call report_env,6_final) $(REPORT_RUN) scripts/report_clock_tree.tcl
-	@$(call report_env,6_final) $(REPORT_RUN) scripts/report_clock_wires.tcl
-	@$(call report_env,6_final) $(REPORT_RUN) scripts/report_transitions.tcl
+	@$(call stage_script,6_final,REPORT_SDC=$(AGED_SDC) REPORT_CORNER=slow,report_timing)
+	@$(call stage_script,6_final,REPORT_SDC=$(AGED_SDC) REPORT_CORNER=fast,report_timing)
+	@$(call stage_script,6_final,,report_utilization)
+	@$(call stage_script,6_final,,report_vt_share)
+	@$(call stage_script,6_final,REPORT_CORNER=slow,report_clock_tree)
+	@$(call stage_script,6_final,REPORT_CORNER=fast,report_clock_tree)
+	@STAGE_DEF=$(FLOW_DIR)/6_final.def $(PNR) -exit scripts/report_clock_wires.tcl
+	@$(call stage_script,6_final,REPORT_CORNER=slow,report_transitions)
+	@$(call stage_script,6_final,REPORT_CORNER=fast,report_transitions)
 
-# Floorplan and scan targets on the placed design
+# Floorplan and scan targets, held on the placed DEF
+CHECK_DEF ?= $(FLOW_DIR)/4_place.def
 check-floorplan: $(FLOW_DIR)/4_place.odb
-	@$(call report_env,4_place) $(REPORT_RUN) scripts/check_floorplan.tcl
+	@STAGE_DEF=$(CHECK_DEF) $(PNR) -exit scripts/check_floorplan.tcl
+
+# Any script on any DEF: make flow-script SCRIPT=report_vt_share STAGE_DEF=file
+flow-script:
+	@STAGE_DEF=$(STAGE_DEF) $(PNR) -exit scripts/$(SCRIPT).tcl
 
 # Pictures
 flow-picture: $(FLOW_DIR)/6_final.odb

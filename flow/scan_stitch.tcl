@@ -1,51 +1,5 @@
 # Scan chain stitching by location
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      return $bterm
-    }
-  }
-  return "NULL"
-}
-
-proc is_buffer_or_inverter {master} {
-  return [regexp {^(BUF|INV|HB)} [$master getName]]
-}
-
-# Follow a register's clock back to its port through clock gates,
-# buffers and inverters
-proc clock_port {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  for {set depth 0} {$depth < 64} {incr depth} {
-    if {$net eq "NULL"} {
-      return ""
-    }
-    set driver [net_driver $net]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    if {[string match *dbBTerm* $driver]} {
-      return [$driver getName]
-    }
-    set cell [$driver getInst]
-    set master [$cell getMaster]
-    if {[regexp $::clock_gate_pattern [$master getName]]} {
-      set net [[$cell findITerm CLK] getNet]
-    } elseif {[is_buffer_or_inverter $master]} {
-      set net [[$cell findITerm A] getNet]
-    } else {
-      error "the clock of [$inst getName] passes [$cell getName], a [$master getName]"
-    }
-  }
-  error "the clock of [$inst getName] could not be followed to a port"
-}
-
 proc output_net {inst pin name} {
   set iterm [$inst findITerm $pin]
   set net [$iterm getNet]
@@ -56,13 +10,16 @@ proc output_net {inst pin name} {
   return $net
 }
 
-# Find the register that a synchronizer's first stage feeds, through
-# buffers and inverters
+# Find the register that a synchronizer's first stage feeds: a register of
+# the same synchronizer instance, reached through at most a few gates (the
+# reset gating between the stages)
 proc second_stage {first} {
-  set nets [list [[$first findITerm QN] getNet]]
+  regexp {^(.*)first_stage} [$first getName] -> prefix
+  set nets [list [list [[$first findITerm QN] getNet] 0]]
   while {$nets ne {}} {
-    set nets [lassign $nets net]
-    if {$net eq "NULL"} {
+    set nets [lassign $nets entry]
+    lassign $entry net depth
+    if {$net eq "NULL" || $depth > 4} {
       continue
     }
     foreach iterm [$net getITerms] {
@@ -70,15 +27,51 @@ proc second_stage {first} {
       if {[$iterm isOutputSignal] || $inst eq $first} {
         continue
       }
-      if {[string match SDF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
-        return $inst
-      }
-      if {[is_buffer_or_inverter [$inst getMaster]]} {
-        lappend nets [[$inst findITerm Y] getNet]
+      set master [$inst getMaster]
+      if {[string match SDF* [$master getName]]} {
+        if {[[$iterm getMTerm] getName] eq "D" && [string first $prefix [$inst getName]] == 0} {
+          return $inst
+        }
+      } elseif {![$master isSequential] && ![$master isBlock]} {
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL"} {
+          lappend nets [list [$output getNet] [expr {$depth + 1}]]
+        }
       }
     }
   }
   return "NULL"
+}
+
+# Remove a net that drives nothing any more, with the buffers and ties
+# that drove it, back through their inputs
+proc prune {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return
+    }
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set driver [$net getFirstDriverTerm]
+  if {$driver ne "NULL" && [string match *dbITerm* $driver]} {
+    set inst [$driver getInst]
+    if {[regexp {^(BUF|HB|INV|TIE)} [[$inst getMaster] getName]]} {
+      set inputs {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend inputs [$iterm getNet]
+        }
+      }
+      puts "scan: removed [$inst getName], a [[$inst getMaster] getName] that drove only a scan output"
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      foreach input $inputs {
+        prune $input
+      }
+    }
+  }
 }
 
 # Order units down the west half of a stripe and up the east half, so that
@@ -266,8 +259,10 @@ dict for {chain entry} $chains {
   # buffer where that register already drives a port
   set out_name "$scan_out_port\[$chain\]"
   set out_port [[block] findBTerm $out_name]
-  if {[$out_port getNet] ne "NULL"} {
+  set tied [$out_port getNet]
+  if {$tied ne "NULL"} {
     $out_port disconnect
+    prune $tied
   }
   if {[llength [$previous getBTerms]] > 0} {
     set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $scan_out_buffer] "scan_out_buffer_$chain"]
@@ -288,29 +283,6 @@ dict for {chain entry} $chains {
   puts [format "scan chain %2d on %-4s: %5d registers" $chain $port [llength $flops]]
 }
 close $listing
-
-# Remove tie cells that drove only the scan outputs
-foreach inst [[block] getInsts] {
-  if {[regexp {^TIE} [[$inst getMaster] getName]]} {
-    set used 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {[$iterm isOutputSignal] && $net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
-        set used 1
-      }
-    }
-    if {!$used} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {[$iterm isOutputSignal] && $net ne "NULL"} {
-          odb::dbNet_destroy $net
-        }
-      }
-      puts "scan: removed [$inst getName], which drove only the scan outputs"
-      odb::dbInst_destroy $inst
-    }
-  }
-}
 
 # Buffer scan_en as a tree
 lassign [buffer_tree $enable_net [[ord::get_db] findMaster $scan_enable_buffer] \

@@ -12,10 +12,11 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_max_skew 60
 set clock_sink_cluster 24
 
-# Trunk nets get twice the width and spacing on M5 and M6, which are the
-# only layers they route on
+# Trunk nets get twice the spacing on M5 and M6, which are the only layers
+# they route on. Their width stays the least one, because M5 and M6 allow
+# only widths from a table that has no double width.
 set trunk_rule clock_trunk
-set trunk_width {M1:M4 *1 M5:M6 *2 M7:Pad *1}
+set trunk_width {M1:Pad *1}
 set trunk_spacing {M1:M4 *1 M5:M6 *2 M7:Pad *1}
 
 # Timing repair after the tree, in ps

@@ -11,9 +11,6 @@ set chain_clocks {clk {0 14} pclk {15 15}}
 # its own second stage follows it in the chain.
 set sync_first_stage_pattern {u_\w*sync\W+first_stage}
 
-# Cells that the clock of a register may pass on its way from the port
-set clock_gate_pattern {^ICG}
-
 # Density of the first, rough placement that the chains are ordered by
 set scan_place_density 0.6
 

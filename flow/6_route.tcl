@@ -1,0 +1,26 @@
+# Routing
+
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/config/place.tcl
+source $flow_dir/config/cts.tcl
+source $flow_dir/config/route.tcl
+load_stage 5_cts 1
+set_layers
+
+# Route globally and repair on the global routes
+global_route -congestion_report_file $report_dir/6_route_congestion.rpt
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_hold $hold_margin
+detailed_placement
+global_connect
+global_route -congestion_report_file $report_dir/6_route_congestion.rpt
+
+# Route in detail on M2 to M7
+detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+  -output_drc $report_dir/6_route_drc.rpt
+check_antennas -report_file $report_dir/6_route_antenna.rpt
+check_stage 6_route
+
+save_stage 6_route

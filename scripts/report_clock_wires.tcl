@@ -1,0 +1,96 @@
+# Clock wire length by layer
+
+source [file join [file dirname [info script]] report_setup.tcl]
+source $flow_dir/config/cts.tcl
+set name [load_report_design 0]
+
+# Trunk wire below M5 may only be the short stub that reaches a pin
+set stub_limit 0.5
+
+# Sort the clock nets into trunk and leaf nets
+set roles [dict create]
+dict for {net role} [clock_nets $clock_ports] {
+  dict set roles [$net getName] $role
+}
+if {[dict size $roles] == 0} {
+  error "no clock nets found"
+}
+
+# Read the routed wires of the clock nets from the DEF
+set units [[block] getDefUnits]
+set channel [open $::env(STAGE_DEF) r]
+set in_nets 0
+set net ""
+set length [dict create]
+set stubs {}
+set routed 0
+while {[gets $channel line] >= 0} {
+  if {[regexp {^NETS } $line]} {
+    set in_nets 1
+    continue
+  }
+  if {!$in_nets} {
+    continue
+  }
+  if {[regexp {^END NETS} $line]} {
+    break
+  }
+  if {[regexp {^\s*- (\S+)} $line -> name_text]} {
+    set net [string map {\\ {}} $name_text]
+    set role [expr {[dict exists $roles $net] ? [dict get $roles $net] : ""}]
+    set layer ""
+    continue
+  }
+  if {$role eq ""} {
+    continue
+  }
+  if {[regexp {(?:ROUTED|NEW)\s+(M[0-9]+)\s+(?:[0-9]+\s+)?(.*)$} $line -> layer rest]} {
+    set points [regexp -all -inline {\(\s*([-0-9*]+)\s+([-0-9*]+)(?:\s+[0-9]+)?\s*\)} $rest]
+    set previous {}
+    foreach {all x y} $points {
+      if {$previous ne {}} {
+        lassign $previous px py
+        if {$x eq "*"} { set x $px }
+        if {$y eq "*"} { set y $py }
+        set segment [expr {double(abs($x - $px) + abs($y - $py)) / $units}]
+        if {$segment > 0} {
+          dict set length $role $layer [expr {[dict exists $length $role $layer] ? [dict get $length $role $layer] + $segment : $segment}]
+          incr routed
+          set level [string range $layer 1 end]
+          if {$role eq "trunk" && ($level < 5 || $level > 6) && $segment > $stub_limit} {
+            lappend stubs [format "%s %s %.2f um" $net $layer $segment]
+          }
+        }
+      }
+      set previous [list $x $y]
+    }
+  }
+}
+close $channel
+if {$routed == 0} {
+  error "the clock nets in $::env(STAGE_DEF) have no routed wire"
+}
+
+# Print the length on each layer
+set table [format "%-6s %12s %12s\n" layer "trunk (um)" "leaf (um)"]
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+  set trunk [expr {[dict exists $length trunk $layer] ? [dict get $length trunk $layer] : 0.0}]
+  set leaf [expr {[dict exists $length leaf $layer] ? [dict get $length leaf $layer] : 0.0}]
+  append table [format "%-6s %12.1f %12.1f\n" $layer $trunk $leaf]
+}
+puts -nonewline $table
+set channel [open $report_dir/${name}_clock_wires.txt w]
+puts -nonewline $channel $table
+foreach stub $stubs {
+  puts $channel "trunk off M5 and M6: $stub"
+}
+close $channel
+
+if {[llength $stubs] > 0} {
+  foreach stub [lrange $stubs 0 9] {
+    puts "FAIL: trunk segment off M5 and M6: $stub"
+  }
+  puts "FAIL: [llength $stubs] trunk segments off M5 and M6"
+  exit 1
+}
+puts "report_clock_wires: passed, no trunk segment below M5"

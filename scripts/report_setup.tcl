@@ -1,0 +1,48 @@
+# Report set-up
+
+source [file join [file dirname [info script]] .. flow common.tcl]
+
+# Load a stage's database, or a DEF over the kit's LEF views, and with
+# timing the stage's constraints and parasitics, at the corner that
+# REPORT_CORNER names alone or at both
+proc load_report_design {with_timing} {
+  if {$with_timing && [info exists ::env(REPORT_CORNER)]} {
+    set corner $::env(REPORT_CORNER)
+    set ::env(TIMING_ROLE) $corner
+    define_corners $corner
+    foreach lib $::env([string toupper $corner]_LIBS) {
+      read_liberty -corner $corner $lib
+    }
+  } elseif {$with_timing} {
+    read_timing_views
+  }
+  if {[info exists ::env(STAGE_DB)] && $::env(STAGE_DB) ne ""} {
+    if {![file exists $::env(STAGE_DB)]} {
+      error "no database $::env(STAGE_DB)"
+    }
+    read_db $::env(STAGE_DB)
+    set name [file rootname [file tail $::env(STAGE_DB)]]
+  } else {
+    read_layout_views
+    read_def $::env(STAGE_DEF)
+    set name [file rootname [file tail $::env(STAGE_DEF)]]
+  }
+  if {$with_timing} {
+    set built [expr {[regexp {^[5-9]_} $name] ? 1 : 0}]
+    set sdc $::env(FLOW_SDC)
+    if {[info exists ::env(REPORT_SDC)] && $::env(REPORT_SDC) ne ""} {
+      set sdc $::env(REPORT_SDC)
+    }
+    read_constraints $built $sdc
+    if {[regexp {^6_} $name]} {
+      extract_parasitics -ext_model_file $::env(RCX_RULES)
+    } else {
+      estimate_parasitics -placement
+    }
+  }
+  return $name
+}
+
+proc physical_only {master} {
+  return [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]
+}
