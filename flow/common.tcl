@@ -89,11 +89,32 @@ proc set_layers {} {
 # Stop on what the CI flow must not let through: an unconstrained
 # endpoint, an illegal placement or a supply pin on no net
 proc check_stage {name} {
-  tee -variable setup -quiet {check_setup -unconstrained_endpoints -no_clock}
-  puts $setup
-  check_setup -verbose -unconstrained_endpoints -no_clock > $::report_dir/${name}_check_setup.rpt
-  if {[regexp -nocase {unconstrained|unclocked|no clock} $setup]} {
-    error "$name: the constraints leave endpoints or registers untimed"
+  tee -variable setup -quiet {check_setup -verbose -unconstrained_endpoints -no_clock}
+  set channel [open $::report_dir/${name}_check_setup.rpt w]
+  puts $channel $setup
+  close $channel
+
+  # An input port that drives nothing has no path to time: note it and go on
+  set untimed 0
+  set unused {}
+  foreach line [split $setup "\n"] {
+    if {[regexp {^\s+(\S+)$} $line -> pin]} {
+      set bterm [[block] findBTerm $pin]
+      if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT"
+          && ([$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0)} {
+        lappend unused $pin
+      } else {
+        incr untimed
+      }
+    } elseif {[regexp -nocase {unclocked|no clock} $line]} {
+      incr untimed
+    }
+  }
+  if {$unused ne {}} {
+    puts "$name: note: [llength $unused] input ports drive nothing and have no path to time: [lrange $unused 0 3] ..."
+  }
+  if {$untimed > 0} {
+    error "$name: the constraints leave $untimed endpoints or registers untimed, listed in $::report_dir/${name}_check_setup.rpt"
   }
   check_placement -verbose -report_file_name $::report_dir/${name}_placement.rpt
   set open 0

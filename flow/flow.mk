@@ -107,7 +107,7 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/merge_gds.py
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 power: $(FLOW_DIR)/2_power.odb
 scan: $(FLOW_DIR)/3_scan.odb
-place: $(FLOW_DIR)/4_place.odb flow-place-reports check-floorplan
+place: $(FLOW_DIR)/4_place.odb check-floorplan flow-place-reports
 cts: $(FLOW_DIR)/5_cts.odb flow-cts-reports
 route: $(FLOW_DIR)/6_route.odb
 final: $(FLOW_DIR)/6_final.gds flow-final-reports flow-picture
@@ -149,13 +149,17 @@ check-floorplan: $(FLOW_DIR)/4_place.odb
 flow-script:
 	@STAGE_DEF=$(STAGE_DEF) $(PNR) -exit scripts/$(SCRIPT).tcl
 
-# Pictures
-flow-picture: $(FLOW_DIR)/6_final.odb
-	@mkdir -p $(FLOW_DIR)/reports
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/4_place.def PICTURE_PNG=$(FLOW_DIR)/reports/placement.png \
-	  $(OPENROAD) -exit -no_init flow/picture.tcl > $(FLOW_DIR)/logs/picture_place.log 2>&1
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE_PNG=$(FLOW_DIR)/reports/layout.png \
-	  $(OPENROAD) -exit -no_init flow/picture.tcl > $(FLOW_DIR)/logs/picture_final.log 2>&1
+# Pictures of the placement and of the final layout
+picture = mkdir -p $(FLOW_DIR)/reports && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) \
+  $(OPENROAD) -exit -no_init flow/picture.tcl > $(FLOW_DIR)/logs/$(notdir $(2)).log 2>&1 \
+  || { tail -20 $(FLOW_DIR)/logs/$(notdir $(2)).log; exit 1; }
+
+$(FLOW_DIR)/reports/placement.png: $(FLOW_DIR)/4_place.odb flow/picture.tcl
+	@$(call picture,$(FLOW_DIR)/4_place.def,$@)
+$(FLOW_DIR)/reports/layout.png: $(FLOW_DIR)/6_final.odb flow/picture.tcl
+	@$(call picture,$(FLOW_DIR)/6_final.def,$@)
+
+flow-picture: $(FLOW_DIR)/reports/placement.png $(FLOW_DIR)/reports/layout.png
 
 flow-clean:
 	rm -rf $(FLOW_DIR)

@@ -6,6 +6,13 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $::env(PICTURE_DEF)
 
+# Leave the supply wires out, so that the cells and signal wires show
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    $net destroySWires
+  }
+}
+
 # Keep the picture small
-save_image -resolution 0.25 $::env(PICTURE_PNG)
+save_image -resolution 0.4 $::env(PICTURE_PNG)
 puts "wrote $::env(PICTURE_PNG)"
