@@ -310,14 +310,17 @@ ARF as it was.
 Bank conflicts
 --------------
 
-An operand whose producer's value has drained into its bank, and which misses
-the result cache, needs a read of bank ``p % 4``. Operands that name the same
-producer share one read. Each bank serves one read a cycle, so a group whose
-reads need one bank ``k`` times stays ``k-1`` extra cycles in the block. A
-group that needs at most one read in each bank has no stall. Values that are
-still in a write queue, or in the result cache, need no bank read. Bank
-conflicts change only the timing on ``opnd_*`` and ``disp_ready``; values and
-ready bits follow the table above in every case.
+An operand whose producer's writeback has been taken in an earlier cycle,
+and which misses the result cache, needs a read of bank ``p % 4``. The read is
+served by the bank's write queue while the value has not yet drained, and by
+the bank's operand macro once it has. Operands that name the same producer
+share one read. Each bank serves one read a cycle, so a group whose reads need
+one bank ``k`` times stays ``k-1`` extra cycles in the block. A group that
+needs at most one read in each bank has no stall. Values in the result cache,
+values from the ARF and values taken from the writeback buses while the group
+is inside the block need no bank read. Bank conflicts change only the timing
+on ``opnd_*`` and ``disp_ready``; values and ready bits follow the table above
+in every case.
 
 Writeback
 ---------

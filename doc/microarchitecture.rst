@@ -29,9 +29,9 @@ Pipeline
    * - D2
      - 2
      - operand
-     - done and written bits, result cache lookup, queue forwarding, ARF
-       read, bank arbitration, read addresses to the operand macros,
-       writeback snoop into the capture registers
+     - done and written bits, result cache lookup, ARF read, bank
+       arbitration, one read a bank a cycle from the write queue or the
+       operand macro, writeback snoop into the capture registers
    * - D3
      - 3
      - operand
@@ -164,12 +164,16 @@ driven from a register unless it is marked combinational.
      - writeback
      - combinational, W1 cycle: writebacks that were taken (not
        discarded); the cache inserts them and the operand unit snoops them
-   * - ``fwd_tag[63:0]``
+   * - ``fwd_valid[3:0]``, ``fwd_tag[31:0]``
      - operand
-     - combinational, first D2 cycle: tags to look up in the write queues
-   * - ``fwd_hit[7:0]``, ``fwd_value[511:0]``
+     - combinational, D2 cycle: the entry that bank ``b`` reads in this
+       cycle, looked up in that bank's write queue
+   * - ``fwd_hit[3:0]``, ``fwd_value[255:0]``
      - write queues
-     - combinational: a taken, not yet drained writeback of that tag
+     - combinational: the queue still holds a taken writeback of that tag;
+       the operand unit registers them beside the macro read, and bank
+       ``b``'s data in the next cycle is the queue value on a hit, else the
+       macro's
    * - ``arf_raddr[39:0]``, ``arf_rdata[511:0]``
      - operand, ARF
      - combinational ARF read ports
