@@ -106,12 +106,11 @@ module yampa_rob
   logic [3:0]   drain_discard;
   logic [3:0]   queue_empty;
 
-  // Queue forwarding
-  logic [63:0]  fwd_tag;
-  logic [7:0]   fwd_hit;
-  logic [511:0] fwd_value;
-  logic [7:0]   bank_fwd_hit [4];
-  logic [511:0] bank_fwd_value [4];
+  // Queue lookups, one a bank
+  logic [3:0]   fwd_valid;
+  logic [31:0]  fwd_tag;
+  logic [3:0]   fwd_hit;
+  logic [255:0] fwd_value;
 
   // Architectural file ports
   logic [39:0]  arf_raddr;
@@ -260,12 +259,12 @@ module yampa_rob
     .d2_src_tag      (d2_src_tag),
     .d2_src_reg      (d2_src_reg),
     .d2_hold         (d2_hold),
-    .st_done         (st_done),
     .st_written      (st_written),
     .rc_lookup_tag   (rc_lookup_tag),
     .rc_lookup_valid (rc_lookup_valid),
     .rc_hit          (rc_hit),
     .rc_value        (rc_value),
+    .fwd_valid       (fwd_valid),
     .fwd_tag         (fwd_tag),
     .fwd_hit         (fwd_hit),
     .fwd_value       (fwd_value),
@@ -378,9 +377,10 @@ module yampa_rob
       .wbp_value     (wbp_value),
       .wbp_code      (wbp_code),
       .wbp_discard   (wbp_discard),
-      .fwd_tag       (fwd_tag),
-      .fwd_hit       (bank_fwd_hit[b]),
-      .fwd_value     (bank_fwd_value[b]),
+      .fwd_valid     (fwd_valid[b]),
+      .fwd_tag       (fwd_tag[8*b +: 8]),
+      .fwd_hit       (fwd_hit[b]),
+      .fwd_value     (fwd_value[64*b +: 64]),
       .drain_valid   (drain_valid[b]),
       .drain_group   (drain_group[6*b +: 6]),
       .drain_value   (drain_value[64*b +: 64]),
@@ -471,16 +471,6 @@ module yampa_rob
     .waddr (drain_group[23:18]),
     .wdata (drain_value[255:192])
   );
-
-  // Merge the forwarding results of the four queues
-  always_comb begin
-    fwd_hit = '0;
-    fwd_value = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      fwd_hit = fwd_hit | bank_fwd_hit[b];
-      fwd_value = fwd_value | bank_fwd_value[b];
-    end
-  end
 
   // Retirement
   yampa_rob_retire u_retire (

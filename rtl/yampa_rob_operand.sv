@@ -16,7 +16,6 @@ module yampa_rob_operand
   input  logic [OPERANDS*REG_W-1:0] d2_src_reg,
   output logic                      d2_hold,
 
-  input  logic [ENTRIES-1:0]        st_done,
   input  logic [ENTRIES-1:0]        st_written,
 
   output logic [OPERANDS*TAG_W-1:0] rc_lookup_tag,
@@ -24,9 +23,10 @@ module yampa_rob_operand
   input  logic [OPERANDS-1:0]       rc_hit,
   input  logic [OPERANDS*XLEN-1:0]  rc_value,
 
-  output logic [OPERANDS*TAG_W-1:0] fwd_tag,
-  input  logic [OPERANDS-1:0]       fwd_hit,
-  input  logic [OPERANDS*XLEN-1:0]  fwd_value,
+  output logic [BANKS-1:0]          fwd_valid,
+  output logic [BANKS*TAG_W-1:0]    fwd_tag,
+  input  logic [BANKS-1:0]          fwd_hit,
+  input  logic [BANKS*XLEN-1:0]     fwd_value,
 
   output logic [OPERANDS*REG_W-1:0] arf_raddr,
   input  logic [OPERANDS*XLEN-1:0]  arf_rdata,
@@ -54,7 +54,6 @@ module yampa_rob_operand
   // D2 state
   logic                      first_q;
   logic [OPERANDS-1:0]       lookup;
-  logic [OPERANDS-1:0]       done;
   logic [OPERANDS-1:0]       written;
   logic [OPERANDS-1:0]       need_read;
   logic [OPERANDS-1:0]       ready_now;
@@ -70,6 +69,11 @@ module yampa_rob_operand
   logic [XLEN-1:0]           capture_d [OPERANDS];
   logic [XLEN-1:0]           capture_q [OPERANDS];
   logic                      capture_clk;
+
+  // Bank read results
+  logic [BANKS-1:0]          fwd_hit_q;
+  logic [XLEN-1:0]           fwd_value_q [BANKS];
+  logic [XLEN-1:0]           bank_data [BANKS];
 
   // Lane state, for the held D2 group or else for the group in D3
   logic [OPERANDS-1:0]       ready_q;
@@ -94,23 +98,21 @@ module yampa_rob_operand
   logic [OPERANDS-1:0]       opnd_ready_q;
   logic [OPERANDS*TAG_W-1:0] opnd_tag_q;
 
-  // Send lookups to the cache, the queues and the ARF
+  // Send lookups to the cache and the ARF
   assign lookup = d2_src_rob & {OPERANDS{d2_valid & first_q}};
   assign rc_lookup_valid = lookup;
   assign rc_lookup_tag = d2_src_tag;
-  assign fwd_tag = d2_src_tag;
   assign arf_raddr = d2_src_reg;
 
   // Select the status of each producer
   always_comb begin
     for (int i = 0; i < OPERANDS; i++) begin
-      done[i] = st_done[d2_src_tag[i*TAG_W +: TAG_W]];
       written[i] = st_written[d2_src_tag[i*TAG_W +: TAG_W]];
     end
   end
 
   // Classify the producers in the first D2 cycle
-  assign need_read = lookup & ~rc_hit & done;
+  assign need_read = lookup & ~rc_hit & written;
   assign ready_now = ~d2_src_rob | rc_hit | written | snoop_hit;
 
   // Compare operand pairs
@@ -178,6 +180,36 @@ module yampa_rob_operand
     end
   end
 
+  // Look up the entry each bank reads in its write queue
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      fwd_valid[b] = opm_ren[b];
+      fwd_tag[b*TAG_W +: TAG_W] = {opm_raddr[b*GROUP_W +: GROUP_W], BANK_W'(b)};
+    end
+  end
+
+  // Register the queue lookup beside the macro read. An entry that drains at
+  // the end of the read cycle still hits in the queue, which covers the
+  // macro's read of the address it writes in that cycle. An entry that drained
+  // earlier is in the macro, and is not written again until it is reused.
+  always_ff @(posedge capture_clk) begin
+    fwd_hit_q <= fwd_hit;
+    for (int b = 0; b < BANKS; b++) begin
+      fwd_value_q[b] <= fwd_value[b*XLEN +: XLEN];
+    end
+  end
+
+  // Pick the queue value or the macro data of each bank
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (fwd_hit_q[b]) begin
+        bank_data[b] = fwd_value_q[b];
+      end else begin
+        bank_data[b] = opm_rdata[b*XLEN +: XLEN];
+      end
+    end
+  end
+
   // Snoop the taken writebacks in D2
   always_comb begin
     for (int i = 0; i < OPERANDS; i++) begin
@@ -205,14 +237,12 @@ module yampa_rob_operand
           capture_d[i] = arf_rdata[i*XLEN +: XLEN];
         end else if (rc_hit[i]) begin
           capture_d[i] = rc_value[i*XLEN +: XLEN];
-        end else if (fwd_hit[i]) begin
-          capture_d[i] = fwd_value[i*XLEN +: XLEN];
         end else begin
           capture_d[i] = snoop_value[i];
         end
       end else if (served_q[i]) begin
         capture_en[i] = 1'b1;
-        capture_d[i] = opm_rdata[d2_src_tag[i*TAG_W +: BANK_W]*XLEN +: XLEN];
+        capture_d[i] = bank_data[d2_src_tag[i*TAG_W +: BANK_W]];
       end else if (!ready_q[i] && snoop_hit[i]) begin
         capture_en[i] = 1'b1;
         capture_d[i] = snoop_value[i];
@@ -285,11 +315,11 @@ module yampa_rob_operand
     end
   end
 
-  // Pick macro data, snooped value or capture register
+  // Pick bank data, snooped value or capture register
   always_comb begin
     for (int i = 0; i < OPERANDS; i++) begin
       if (served_q[i]) begin
-        d3_value[i] = opm_rdata[d3_tag_q[i*TAG_W +: BANK_W]*XLEN +: XLEN];
+        d3_value[i] = bank_data[d3_tag_q[i*TAG_W +: BANK_W]];
       end else if (d3_snoop_hit[i]) begin
         d3_value[i] = d3_snoop_value[i];
       end else begin

@@ -14,9 +14,10 @@ module yampa_rob_write_queue
   input  logic [15:0]  wbp_code,
   input  logic [3:0]   wbp_discard,
 
-  input  logic [63:0]  fwd_tag,
-  output logic [7:0]   fwd_hit,
-  output logic [511:0] fwd_value,
+  input  logic         fwd_valid,
+  input  logic [7:0]   fwd_tag,
+  output logic         fwd_hit,
+  output logic [63:0]  fwd_value,
 
   output logic         drain_valid,
   output logic [5:0]   drain_group,
@@ -136,16 +137,14 @@ module yampa_rob_write_queue
     end
   end
 
-  // Forward taken values that have not drained
+  // Look up the entry that the bank reads
   always_comb begin
-    for (int i = 0; i < OPERANDS; i++) begin
-      fwd_hit[i] = 1'b0;
-      fwd_value[64*i +: 64] = '0;
-      for (int e = 0; e < DEPTH; e++) begin
-        if (fwd_tag[8*i +: 2] == BANK[1:0] && occupied[e] && !entry_discard[e] && entry_group[e] == fwd_tag[8*i+2 +: 6]) begin
-          fwd_hit[i] = 1'b1;
-          fwd_value[64*i +: 64] = entry_value[e];
-        end
+    fwd_hit = 1'b0;
+    fwd_value = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (fwd_valid && fwd_tag[1:0] == BANK[1:0] && occupied[e] && !entry_discard[e] && entry_group[e] == fwd_tag[7:2]) begin
+        fwd_hit = 1'b1;
+        fwd_value = entry_value[e];
       end
     end
   end
