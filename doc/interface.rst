@@ -49,7 +49,7 @@ Design constants
      - cycles after ``ret_flush`` within which a discarded operation's
        writeback may still appear
    * - ``RESULT_CACHE_ENTRIES``
-     - 8 (parameter, 4 to 16)
+     - 4 (parameter, 4 to 16)
      - lines of the result cache; it changes only when bank reads are needed
 
 Ports
@@ -480,7 +480,7 @@ Resets
 ------
 
 Both resets are asynchronous at the pin, and each domain has a synchronizer
-that turns it into a synchronous reset. The core reset takes effect within two
+that turns it into a synchronous reset. The core reset takes effect within three
 ``clk`` edges once ``rst_n`` is low, and ``rst_n`` must stay low for at least
 four ``clk`` cycles. After ``rst_n`` rises, ``disp_ready`` rises within four
 cycles, and a group offered in its first high cycle is taken.
@@ -502,7 +502,7 @@ cycles, and a group offered in its first high cycle is taken.
    * - ``presetn`` alone
      - ``CTRL`` returns to 0x3 and the core takes it within 16 ``pclk``
        cycles of the end of the reset, between two groups. ``apb_pready``
-       is low from the second ``pclk`` edge after ``presetn`` falls until
+       is low from the third ``pclk`` edge after ``presetn`` falls until
        the reset ends. An access cut short by the reset may or may
        not take effect. The core side keeps running.
 

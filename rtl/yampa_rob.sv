@@ -2,7 +2,7 @@
 module yampa_rob
   import yampa_rob_pkg::*;
 #(
-  parameter int RESULT_CACHE_ENTRIES = 8
+  parameter int RESULT_CACHE_ENTRIES = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
