@@ -106,18 +106,39 @@ module yampa_rob_csr
     end
   end
 
+  // Split each counter in two halves. The high half loads a sum registered
+  // in the cycle before, which is never stale because the low half needs
+  // 65536 counts to carry again.
   for (genvar b = 0; b < BANKS; b++) begin : g_counter
+    logic        clear;
+    logic [15:0] count_low;
+    logic [15:0] count_high;
+    logic [15:0] count_high_next;
+
+    assign clear = access && access_write && access_index == {1'b1, 2'(b)};
+
     always_ff @(posedge clk) begin
       if (rst) begin
-        conflict_count[b] <= '0;
+        count_low <= '0;
+        count_high <= '0;
       end
-      else if (access && access_write && access_index == {1'b1, 2'(b)}) begin
-        conflict_count[b] <= '0;
+      else if (clear) begin
+        count_low <= '0;
+        count_high <= '0;
       end
       else if (conflict_seen[b]) begin
-        conflict_count[b] <= conflict_count[b] + 32'd1;
+        count_low <= count_low + 16'd1;
+        if (&count_low) begin
+          count_high <= count_high_next;
+        end
       end
     end
+
+    always_ff @(posedge clk) begin
+      count_high_next <= count_high + 16'd1;
+    end
+
+    assign conflict_count[b] = {count_high, count_low};
   end
 
   // Configuration from the APB side, 0x3 until the first transfer lands
