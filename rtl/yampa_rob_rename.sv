@@ -43,7 +43,11 @@ module yampa_rob_rename
   localparam int PAYLOAD_W = GROUP_W + SLOTS + OPERANDS * (2 + TAG_W + REG_W);
 
   logic [GROUP_W-1:0]        tail_q;
+  logic [GROUP_W-1:0]        tail_d;
   logic [GROUP_W-1:0]        in_flight;
+  logic                      head_low_q;
+  logic                      full_stay_q;
+  logic                      full_step_q;
   logic                      full;
   logic                      run;
 
@@ -64,9 +68,18 @@ module yampa_rob_rename
   logic [PAYLOAD_W-1:0]      d2_q;
   logic                      d2_valid_q;
 
-  // Check for a full ROB
-  assign in_flight = tail_q - head_group;
-  assign full = in_flight >= GROUP_W'(MAX_GROUPS);
+  // Check for a full ROB from registers. Both outcomes for the next cycle are
+  // registered, and a change of the head's low bit tells which one holds,
+  // because the head moves by one group a cycle at most.
+  assign in_flight = tail_d - head_group;
+
+  always_ff @(posedge clk) begin
+    head_low_q <= head_group[0];
+    full_stay_q <= ~rst & (in_flight >= GROUP_W'(MAX_GROUPS));
+    full_step_q <= ~rst & (in_flight - GROUP_W'(1) >= GROUP_W'(MAX_GROUPS));
+  end
+
+  assign full = (head_group[0] ^ head_low_q) ? full_step_q : full_stay_q;
 
   // Rename only into an empty buffer, so a D2 hold never reaches the alias table
   assign run = d0_valid & ~buffer_valid_q & ~full & ~flush & ~rst;
@@ -132,14 +145,20 @@ module yampa_rob_rename
   end
 
   // Advance the tail
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (rst) begin
-      tail_q <= '0;
+      tail_d = '0;
     end else if (flush) begin
-      tail_q <= flush_group;
+      tail_d = flush_group;
     end else if (run) begin
-      tail_q <= tail_q + 1'b1;
+      tail_d = tail_q + 1'b1;
+    end else begin
+      tail_d = tail_q;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    tail_q <= tail_d;
   end
 
   // Allocate the group
