@@ -85,6 +85,7 @@ module yampa_rob
   logic [255:0]  st_written;
   logic [1023:0] st_code;
   logic [63:0]   st_group_live;
+  logic [255:0]  st_open;
 
   // Writebacks after judgement
   logic [3:0]   wbq_valid;
@@ -337,7 +338,8 @@ module yampa_rob
     .st_done           (st_done),
     .st_written        (st_written),
     .st_code           (st_code),
-    .st_group_live     (st_group_live)
+    .st_group_live     (st_group_live),
+    .st_open           (st_open)
   );
 
   // Writeback judgement
@@ -352,6 +354,7 @@ module yampa_rob
     .st_slot_valid (st_slot_valid),
     .st_written    (st_written),
     .st_group_live (st_group_live),
+    .st_open       (st_open),
     .wbq_valid     (wbq_valid),
     .wbq_tag       (wbq_tag),
     .wbq_value     (wbq_value),

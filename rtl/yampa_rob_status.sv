@@ -26,7 +26,8 @@ module yampa_rob_status
   output logic [255:0]  st_done,
   output logic [255:0]  st_written,
   output logic [1023:0] st_code,
-  output logic [63:0]   st_group_live
+  output logic [63:0]   st_group_live,
+  output logic [255:0]  st_open
 );
 
   // Entry bits
@@ -38,10 +39,12 @@ module yampa_rob_status
     logic written_set;
     logic drain_set;
     logic retired;
+    logic group_done;
 
     assign allocate = alloc_valid && alloc_group == GROUP[5:0];
     assign drain_set = drain_valid[SLOT] && !drain_discard[SLOT] && drain_group[6*SLOT +: 6] == GROUP[5:0];
     assign retired = retire_clr_valid[SLOT] && retire_clr_group == GROUP[5:0];
+    assign group_done = retire_group_done && retire_clr_group == GROUP[5:0];
 
     always_comb begin
       written_set = 1'b0;
@@ -77,6 +80,20 @@ module yampa_rob_status
           st_done[e] <= 1'b1;
           st_code[4*e +: 4] <= drain_code[4*SLOT +: 4];
         end
+      end
+    end
+
+    // Keep live, valid and not written in one bit, so that a writeback is
+    // judged through one selection instead of three
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        st_open[e] <= 1'b0;
+      end
+      else if (allocate) begin
+        st_open[e] <= alloc_slot_valid[SLOT];
+      end
+      else if (flush || retired || group_done || written_set) begin
+        st_open[e] <= 1'b0;
       end
     end
   end

@@ -14,6 +14,7 @@ module yampa_rob_writeback
   input  logic [255:0] st_slot_valid,
   input  logic [255:0] st_written,
   input  logic [63:0]  st_group_live,
+  input  logic [255:0] st_open,
 
   output logic [3:0]   wbq_valid,
   output logic [31:0]  wbq_tag,
@@ -29,6 +30,8 @@ module yampa_rob_writeback
   output logic         err_dup
 );
 
+  logic [31:0] judge_tag;
+  logic [3:0] open;
   logic [3:0] in_flight;
   logic [3:0] repeated;
   logic [3:0] free_hit;
@@ -44,8 +47,11 @@ module yampa_rob_writeback
     end
   end
 
+  // Keep a copy of the tags for the judgement alone, away from the fan-out of
+  // the entry compares
   always_ff @(posedge clk) begin
     wbp_tag <= wb_tag;
+    judge_tag <= wb_tag;
     wbp_value <= wb_value;
     wbp_code <= wb_code;
   end
@@ -53,14 +59,16 @@ module yampa_rob_writeback
   // Judge each bus against the entry state
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
+      open[b] = st_open[judge_tag[8*b +: 8]];
       in_flight[b] = st_group_live[wbp_tag[8*b+2 +: 6]] && st_slot_valid[wbp_tag[8*b +: 8]];
       repeated[b] = st_written[wbp_tag[8*b +: 8]];
       for (int a = 0; a < b; a++) begin
-        if (wbp_valid[a] && wbp_tag[8*a +: 8] == wbp_tag[8*b +: 8]) begin
+        if (wbp_valid[a] && judge_tag[8*a +: 8] == judge_tag[8*b +: 8]) begin
+          open[b] = 1'b0;
           repeated[b] = 1'b1;
         end
       end
-      wbq_valid[b] = wbp_valid[b] && in_flight[b] && !repeated[b];
+      wbq_valid[b] = wbp_valid[b] && open[b];
       wbp_discard[b] = !wbq_valid[b];
       free_hit[b] = wbp_valid[b] && !in_flight[b];
       dup_hit[b] = wbp_valid[b] && in_flight[b] && repeated[b];
