@@ -108,9 +108,9 @@ module yampa_rob
   logic [3:0]   queue_empty;
 
   // Queue lookups, one a bank
-  logic [3:0]   fwd_valid;
-  logic [31:0]  fwd_tag;
-  logic [3:0]   fwd_hit;
+  logic [31:0]  wq_live;
+  logic [191:0] wq_group;
+  logic [31:0]  fwd_select;
   logic [255:0] fwd_value;
 
   // Architectural file ports
@@ -265,9 +265,9 @@ module yampa_rob
     .rc_lookup_valid (rc_lookup_valid),
     .rc_hit          (rc_hit),
     .rc_value        (rc_value),
-    .fwd_valid       (fwd_valid),
-    .fwd_tag         (fwd_tag),
-    .fwd_hit         (fwd_hit),
+    .wq_live         (wq_live),
+    .wq_group        (wq_group),
+    .fwd_select      (fwd_select),
     .fwd_value       (fwd_value),
     .arf_raddr       (arf_raddr),
     .arf_rdata       (arf_rdata),
@@ -380,9 +380,9 @@ module yampa_rob
       .wbp_value     (wbp_value),
       .wbp_code      (wbp_code),
       .wbp_discard   (wbp_discard),
-      .fwd_valid     (fwd_valid[b]),
-      .fwd_tag       (fwd_tag[8*b +: 8]),
-      .fwd_hit       (fwd_hit[b]),
+      .entry_live    (wq_live[8*b +: 8]),
+      .entry_groups  (wq_group[48*b +: 48]),
+      .fwd_select    (fwd_select[8*b +: 8]),
       .fwd_value     (fwd_value[64*b +: 64]),
       .drain_valid   (drain_valid[b]),
       .drain_group   (drain_group[6*b +: 6]),

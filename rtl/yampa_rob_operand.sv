@@ -23,10 +23,10 @@ module yampa_rob_operand
   input  logic [OPERANDS-1:0]       rc_hit,
   input  logic [OPERANDS*XLEN-1:0]  rc_value,
 
-  output logic [BANKS-1:0]          fwd_valid,
-  output logic [BANKS*TAG_W-1:0]    fwd_tag,
-  input  logic [BANKS-1:0]          fwd_hit,
-  input  logic [BANKS*XLEN-1:0]     fwd_value,
+  input  logic [BANKS*QUEUE_DEPTH-1:0]         wq_live,
+  input  logic [BANKS*QUEUE_DEPTH*GROUP_W-1:0] wq_group,
+  output logic [BANKS*QUEUE_DEPTH-1:0]         fwd_select,
+  input  logic [BANKS*XLEN-1:0]                fwd_value,
 
   output logic [OPERANDS*REG_W-1:0] arf_raddr,
   input  logic [OPERANDS*XLEN-1:0]  arf_rdata,
@@ -71,6 +71,8 @@ module yampa_rob_operand
   logic                      capture_clk;
 
   // Bank read results
+  logic [QUEUE_DEPTH-1:0]    queue_match [OPERANDS];
+  logic [BANKS-1:0]          fwd_hit;
   logic [BANKS-1:0]          fwd_hit_q;
   logic [XLEN-1:0]           fwd_value_q [BANKS];
   logic [XLEN-1:0]           bank_data [BANKS];
@@ -180,11 +182,29 @@ module yampa_rob_operand
     end
   end
 
-  // Look up the entry each bank reads in its write queue
+  // Compare every operand with the taken entries of its bank's queue
   always_comb begin
+    for (int i = 0; i < OPERANDS; i++) begin
+      for (int e = 0; e < QUEUE_DEPTH; e++) begin
+        logic [BANK_W-1:0] bank;
+        logic [GROUP_W-1:0] group;
+        bank = d2_src_tag[i*TAG_W +: BANK_W];
+        group = wq_group[(int'(bank)*QUEUE_DEPTH+e)*GROUP_W +: GROUP_W];
+        queue_match[i][e] = wq_live[int'(bank)*QUEUE_DEPTH+e] && group == d2_src_tag[i*TAG_W+BANK_W +: GROUP_W];
+      end
+    end
+  end
+
+  // Select the matches of the operand that each bank serves
+  always_comb begin
+    fwd_select = '0;
     for (int b = 0; b < BANKS; b++) begin
-      fwd_valid[b] = opm_ren[b];
-      fwd_tag[b*TAG_W +: TAG_W] = {opm_raddr[b*GROUP_W +: GROUP_W], BANK_W'(b)};
+      for (int i = 0; i < OPERANDS; i++) begin
+        if (first_in_bank[i] && bank_hot[i][b]) begin
+          fwd_select[b*QUEUE_DEPTH +: QUEUE_DEPTH] = fwd_select[b*QUEUE_DEPTH +: QUEUE_DEPTH] | queue_match[i];
+        end
+      end
+      fwd_hit[b] = |fwd_select[b*QUEUE_DEPTH +: QUEUE_DEPTH];
     end
   end
 

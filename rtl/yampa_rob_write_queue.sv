@@ -14,9 +14,9 @@ module yampa_rob_write_queue
   input  logic [15:0]  wbp_code,
   input  logic [3:0]   wbp_discard,
 
-  input  logic         fwd_valid,
-  input  logic [7:0]   fwd_tag,
-  output logic         fwd_hit,
+  output logic [7:0]   entry_live,
+  output logic [47:0]  entry_groups,
+  input  logic [7:0]   fwd_select,
   output logic [63:0]  fwd_value,
 
   output logic         drain_valid,
@@ -137,14 +137,21 @@ module yampa_rob_write_queue
     end
   end
 
-  // Look up the entry that the bank reads
+  // Show the taken entries, so the operand unit compares its tags with them
+  // beside the bank arbitration
   always_comb begin
-    fwd_hit = 1'b0;
+    for (int e = 0; e < DEPTH; e++) begin
+      entry_live[e] = occupied[e] & ~entry_discard[e];
+      entry_groups[6*e +: 6] = entry_group[e];
+    end
+  end
+
+  // Read the entry that the bank selects
+  always_comb begin
     fwd_value = '0;
     for (int e = 0; e < DEPTH; e++) begin
-      if (fwd_valid && fwd_tag[1:0] == BANK[1:0] && occupied[e] && !entry_discard[e] && entry_group[e] == fwd_tag[7:2]) begin
-        fwd_hit = 1'b1;
-        fwd_value = entry_value[e];
+      if (fwd_select[e]) begin
+        fwd_value = fwd_value | entry_value[e];
       end
     end
   end
