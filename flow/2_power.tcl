@@ -51,7 +51,7 @@ proc bump_sources {net x_start} {
   set die [[block] getDieArea]
   set layer [[ord::get_db_tech] findLayer M9]
   set points {}
-  for {set y $::bump_offset} {$y < [um [$die yMax]]} {set y [expr {$y + $bump_pitch}]} {
+  for {set y $::bump_row_offset} {$y < [um [$die yMax]]} {set y [expr {$y + $bump_pitch}]} {
     for {set x $x_start} {$x < [um [$die xMax]]} {set x [expr {$x + $bump_pitch}]} {
       foreach swire [[[block] findNet $net] getSWires] {
         foreach box [$swire getWires] {
@@ -74,8 +74,8 @@ proc bump_sources {net x_start} {
 
 set toml [open $report_dir/power_sources.toml w]
 puts $toml "\[power\]"
-foreach {net x_start} [list $power_net $bump_offset $ground_net [expr {$bump_offset + $bump_pitch / 2.0}]] {
-  set points [bump_sources $net $x_start]
+foreach net [list $power_net $ground_net] {
+  set points [bump_sources $net [dict get $bump_column_offset $net]]
   set vsrc [open $build_dir/$net.vsrc w]
   set entries {}
   foreach point $points {

@@ -65,35 +65,34 @@ proc leaf_buffers {port} {
         break
       }
     }
-    if {$drives_register && [ungated_port [[$inst getFirstInput] getNet]] eq $port} {
-      lappend leaves [list $inst {*}[centre $inst]]
+    set parent [[$inst getFirstInput] getNet]
+    set driver [$parent getFirstDriverTerm]
+    if {$drives_register && [ungated_port $parent] eq $port && [string match *dbITerm* $driver]} {
+      lappend leaves [list $inst {*}[centre [$driver getInst]]]
     }
   }
   return $leaves
 }
 
-# Give each macro a clock buffer of its own beside its clock pins, fed from
-# the net that feeds the nearest leaf buffer, so that the macro is clocked
-# at the level of the registers around it
-set macro_pins [dict create]
-foreach entry $macro_clock_pins {
-  lassign $entry iterm net_name
-  dict lappend macro_pins [[$iterm getInst] getName] $entry
-}
+# Give each macro clock pin a buffer of its own beside it, fed from the
+# net that feeds a leaf buffer, so that the macro is clocked at the level
+# of the registers around it. The feeding net is the one whose driver
+# stands nearest, and that driver is made as strong as the macro buffers,
+# because the new branch can be tens of microns long.
 set leaves [dict create]
 set index 0
-dict for {macro_name entries} $macro_pins {
-  set macro [[block] findInst $macro_name]
-  set port [ungated_port [[block] findNet [lindex $entries 0 1]]]
+foreach entry $macro_clock_pins {
+  lassign $entry iterm net_name
+  set macro [$iterm getInst]
+  set port [ungated_port [[block] findNet $net_name]]
   if {$port eq ""} {
-    error "the clock pins of $macro_name were not on an ungated clock"
+    error "[$macro getName]/[[$iterm getMTerm] getName] was not on an ungated clock"
   }
   if {![dict exists $leaves $port]} {
     dict set leaves $port [leaf_buffers $port]
   }
-  set pin_box [[lindex $entries 0 0] getBBox]
   set x [expr {[um [[$macro getBBox] xMin]] - $macro_clock_offset}]
-  set y [um [$pin_box yMin]]
+  set y [um [[$iterm getBBox] yMin]]
   set best ""
   set best_distance 1e9
   foreach leaf [dict get $leaves $port] {
@@ -105,19 +104,23 @@ dict for {macro_name entries} $macro_pins {
     }
   }
   if {$best eq ""} {
-    error "no leaf buffer of $port near $macro_name"
+    error "no leaf buffer of $port near [$macro getName]"
   }
-  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $macro_clock_buffer] "clock_macro_buffer_$index"]
+  set feeder [[[$best getFirstInput] getNet] getFirstDriverTerm]
+  set strong [[ord::get_db] findMaster $macro_clock_buffer]
+  if {[regexp {^BUF} [[[$feeder getInst] getMaster] getName]] && [[[$feeder getInst] getMaster] getWidth] < [$strong getWidth]} {
+    [$feeder getInst] swapMaster $strong
+  }
+  set buffer [odb::dbInst_create [block] $strong "clock_macro_buffer_$index"]
   set net [odb::dbNet_create [block] "clock_macro_net_$index"]
   $buffer setLocation [dbu $x] [dbu $y]
   $buffer setPlacementStatus PLACED
   [$buffer getFirstInput] connect [[$best getFirstInput] getNet]
   [$buffer getFirstOutput] connect $net
-  foreach entry $entries {
-    [lindex $entry 0] connect $net
-  }
-  puts [format "clock tree: %s clocked by %s beside it, fed like %s %.1f um away" \
-    $macro_name [$buffer getName] [$best getName] $best_distance]
+  $iterm connect $net
+  puts [format "clock tree: %s/%s clocked by %s, fed like %s from %s %.1f um away" \
+    [$macro getName] [[$iterm getMTerm] getName] [$buffer getName] [$best getName] \
+    [[$feeder getInst] getName] $best_distance]
   incr index
 }
 
@@ -148,6 +151,7 @@ report_clock_latency
 # Repair setup, then hold at the fast corner fresh and aged
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
+repair_design
 
 # Legalize
 detailed_placement

@@ -10,7 +10,7 @@ set insertion_target 350
 
 # Measure the tree itself: drop the derates, which the timer would count
 # as skew between the early and the late arrival
-reset_timing_derate
+unset_timing_derate
 tee -variable text -quiet report_clock_latency
 set clock ""
 set results [dict create]

@@ -23,7 +23,7 @@ set trunk_spacing {M1:M4 *1 M5:M6 *2 M7:Pad *1}
 set setup_margin 0
 set hold_margin 5
 
-# Each macro gets a clock buffer of its own, this far west of it in front
-# of its pins. Its two clock pins load it with 50 fF.
+# Each macro clock pin gets a buffer of its own, this far west of the
+# macro in front of the pin, for the pin's 25 fF.
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_offset 3.0

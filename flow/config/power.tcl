@@ -38,10 +38,12 @@ set upper_cut_pitch 0.114
 # Keep the M6 straps this far from a macro
 set macro_grid_halo 1.0
 
-# Feed points. The package places a VDD and a VSS bump every
-# bump_pitch um in both directions, the VSS grid moved by half a pitch in x,
-# each with a square pad of bump_pad um over the M9 straps. Every M9 strap
-# of the net under a pad is a source at the pad's centre line.
-set bump_pitch 50.0
-set bump_offset 25.0
+# Feed points. The package has rows of bumps every bump_pitch um, VDD and
+# VSS alternating along each row, every bump_pitch / 2 um, so that each
+# rail has a bump every bump_pitch um both ways. Each bump has a square pad
+# of bump_pad um over the M9 straps, and every M9 strap of the rail under a
+# pad is a source at the pad's centre line.
+set bump_pitch 40.0
+set bump_row_offset 20.0
+set bump_column_offset {VDD 10.0 VSS 30.0}
 set bump_pad 16.0
