@@ -240,7 +240,7 @@ if {[string range $signal_high 1 end] > $top_signal} {
 # from the one before, through buffers and inverters at most
 proc source_of {iterm} {
   set net [$iterm getNet]
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     set driver [$net getFirstDriverTerm]
     if {$driver eq "NULL"} {
       return ""
@@ -315,7 +315,7 @@ dict for {chain clock} $chain_clock {
   if {$out_net ne "NULL"} {
     set driver [$out_net getFirstDriverTerm]
     set net $out_net
-    for {set depth 0} {$depth < 16 && $driver ne "NULL" && [string match *dbITerm* $driver]} {incr depth} {
+    for {set depth 0} {$depth < 64 && $driver ne "NULL" && [string match *dbITerm* $driver]} {incr depth} {
       set inst [$driver getInst]
       if {[string match SDF* [[$inst getMaster] getName]]} {
         set driven [expr {$inst eq $last}]
