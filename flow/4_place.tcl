@@ -9,6 +9,13 @@ set_layers
 set_placement_padding -global -left $place_padding -right $place_padding
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Let repair size the scan enable tree from here on
+foreach inst [[block] getInsts] {
+  if {[string match scan_enable_tree_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+
 # Drop the half-density strips in front of the macro pins. They only steer
 # global placement, and the legality check refuses the taps under them.
 foreach blockage [[block] getBlockages] {

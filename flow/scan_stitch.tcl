@@ -108,9 +108,10 @@ proc bisect {items size} {
 }
 
 # Drive the pins of a net through a tree of buffers, each at the centre of
-# the pins it drives. The buffers are kept from the placer's and repair's
-# own rebuffering, and the nets stay open to hold repair.
-proc buffer_tree {net master leaf_size branch_size prefix} {
+# the pins it drives, from one root buffer at the port. The buffers are
+# kept from the first placement's own rebuffering, and the nets stay open
+# to hold repair.
+proc buffer_tree {net master root_master leaf_size branch_size prefix} {
   set level {}
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {
@@ -145,12 +146,26 @@ proc buffer_tree {net master leaf_size branch_size prefix} {
     set size $branch_size
     incr depth
   }
+  # Drive the top of the tree from one strong buffer at the port's pin
+  set root [odb::dbInst_create [block] $root_master "${prefix}_root"]
+  set trunk [odb::dbNet_create [block] "${prefix}_root"]
+  set pin [lindex [[lindex [$net getBTerms] 0] getBPins] 0]
+  set box [$pin getBBox]
+  set core [[block] getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  $root setLocation $x $y
+  $root setPlacementStatus PLACED
   foreach item $level {
     set iterm [lindex $item 0]
-    if {[$iterm getNet] eq "NULL"} {
-      $iterm connect $net
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
     }
+    $iterm connect $trunk
   }
+  [$root getFirstInput] connect $net
+  [$root getFirstOutput] connect $trunk
+  lappend buffers $root
   foreach buffer $buffers {
     $buffer setDoNotTouch 1
   }
@@ -286,5 +301,6 @@ close $listing
 
 # Buffer scan_en as a tree
 lassign [buffer_tree $enable_net [[ord::get_db] findMaster $scan_enable_buffer] \
-  $scan_enable_leaf_size $scan_enable_branch_size scan_enable_tree] buffers levels
+  [[ord::get_db] findMaster $scan_enable_root_buffer] $scan_enable_leaf_size $scan_enable_branch_size \
+  scan_enable_tree] buffers levels
 puts "scan: scan_en drives [llength [$enable_net getITerms]] pins through $buffers buffers in $levels levels"

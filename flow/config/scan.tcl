@@ -14,8 +14,10 @@ set sync_first_stage_pattern {u_\w*sync\W+first_stage}
 # Density of the first, rough placement that the chains are ordered by
 set scan_place_density 0.6
 
-# Scan enable tree: leaf groups of at most 24 pins, 12 buffers a branch
+# Scan enable tree: leaf groups of at most 24 pins, 12 buffers a branch,
+# and a strong root at the pin
 set scan_enable_buffer BUFx4_ASAP7_75t_L
+set scan_enable_root_buffer BUFx12f_ASAP7_75t_L
 set scan_enable_leaf_size 24
 set scan_enable_branch_size 12
 
