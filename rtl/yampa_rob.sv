@@ -164,6 +164,7 @@ module yampa_rob
   logic [7:0]  d2_src_rob;
   logic [63:0] d2_src_tag;
   logic [39:0] d2_src_reg;
+  logic [7:0]  d2_src_written;
   logic        d2_hold;
   logic [63:0]  rc_lookup_tag;
   logic [7:0]   rc_lookup_valid;
@@ -236,6 +237,8 @@ module yampa_rob
     .ret_clr_valid    (ret_clr_valid),
     .ret_clr_reg      (ret_clr_reg),
     .ret_clr_tag      (ret_clr_tag),
+    .wbp_valid        (wbp_valid),
+    .wbp_tag          (wbp_tag),
     .d2_valid         (d2_valid),
     .d2_group         (d2_group),
     .d2_slot_valid    (d2_slot_valid),
@@ -243,6 +246,7 @@ module yampa_rob
     .d2_src_rob       (d2_src_rob),
     .d2_src_tag       (d2_src_tag),
     .d2_src_reg       (d2_src_reg),
+    .d2_src_written   (d2_src_written),
     .d2_hold          (d2_hold)
   );
 
@@ -259,8 +263,8 @@ module yampa_rob
     .d2_src_rob      (d2_src_rob),
     .d2_src_tag      (d2_src_tag),
     .d2_src_reg      (d2_src_reg),
+    .d2_src_written  (d2_src_written),
     .d2_hold         (d2_hold),
-    .st_written      (st_written),
     .rc_lookup_tag   (rc_lookup_tag),
     .rc_lookup_valid (rc_lookup_valid),
     .rc_hit          (rc_hit),

@@ -14,9 +14,8 @@ module yampa_rob_operand
   input  logic [OPERANDS-1:0]       d2_src_rob,
   input  logic [OPERANDS*TAG_W-1:0] d2_src_tag,
   input  logic [OPERANDS*REG_W-1:0] d2_src_reg,
+  input  logic [OPERANDS-1:0]       d2_src_written,
   output logic                      d2_hold,
-
-  input  logic [ENTRIES-1:0]        st_written,
 
   output logic [OPERANDS*TAG_W-1:0] rc_lookup_tag,
   output logic [OPERANDS-1:0]       rc_lookup_valid,
@@ -54,7 +53,6 @@ module yampa_rob_operand
   // D2 state
   logic                      first_q;
   logic [OPERANDS-1:0]       lookup;
-  logic [OPERANDS-1:0]       written;
   logic [OPERANDS-1:0]       need_read;
   logic [OPERANDS-1:0]       ready_now;
   logic [OPERANDS-1:0]       pending;
@@ -106,16 +104,9 @@ module yampa_rob_operand
   assign rc_lookup_tag = d2_src_tag;
   assign arf_raddr = d2_src_reg;
 
-  // Select the status of each producer
-  always_comb begin
-    for (int i = 0; i < OPERANDS; i++) begin
-      written[i] = st_written[d2_src_tag[i*TAG_W +: TAG_W]];
-    end
-  end
-
   // Classify the producers in the first D2 cycle
-  assign need_read = lookup & ~rc_hit & written;
-  assign ready_now = ~d2_src_rob | rc_hit | written | snoop_hit;
+  assign need_read = lookup & ~rc_hit & d2_src_written;
+  assign ready_now = ~d2_src_rob | rc_hit | d2_src_written | snoop_hit;
 
   // Compare operand pairs
   always_comb begin

@@ -29,6 +29,9 @@ module yampa_rob_rename
   input  logic [SLOTS*REG_W-1:0]    ret_clr_reg,
   input  logic [SLOTS*TAG_W-1:0]    ret_clr_tag,
 
+  input  logic [BANKS-1:0]          wbp_valid,
+  input  logic [BANKS*TAG_W-1:0]    wbp_tag,
+
   output logic                      d2_valid,
   output logic [GROUP_W-1:0]        d2_group,
   output logic [SLOTS-1:0]          d2_slot_valid,
@@ -36,6 +39,7 @@ module yampa_rob_rename
   output logic [OPERANDS-1:0]       d2_src_rob,
   output logic [OPERANDS*TAG_W-1:0] d2_src_tag,
   output logic [OPERANDS*REG_W-1:0] d2_src_reg,
+  output logic [OPERANDS-1:0]       d2_src_written,
   input  logic                      d2_hold
 );
 
@@ -55,18 +59,26 @@ module yampa_rob_rename
   logic [TAG_W-1:0]          alias_tag_q [REGS];
   logic                      alias_valid_d [REGS];
   logic [TAG_W-1:0]          alias_tag_d [REGS];
+  logic                      alias_written_q [REGS];
+  logic                      alias_written_d [REGS];
 
   logic [SLOTS-1:0]          writer;
   logic [OPERANDS*REG_W-1:0] src_reg;
   logic [OPERANDS-1:0]       src_used;
   logic [OPERANDS-1:0]       src_rob;
   logic [OPERANDS*TAG_W-1:0] src_tag;
+  logic [OPERANDS-1:0]       src_written;
 
   logic [PAYLOAD_W-1:0]      renamed;
   logic [PAYLOAD_W-1:0]      buffer_q;
   logic                      buffer_valid_q;
+  logic                      buffer_select_q;
+  logic [OPERANDS*TAG_W-1:0] buffer_tag;
+  logic [OPERANDS-1:0]       buffer_written_q;
+  logic [OPERANDS-1:0]       buffer_snoop;
   logic [PAYLOAD_W-1:0]      d2_q;
   logic                      d2_valid_q;
+  logic [OPERANDS-1:0]       d2_written_q;
 
   // Check for a full ROB from registers. Both outcomes for the next cycle are
   // registered, and a change of the head's low bit tells which one holds,
@@ -98,31 +110,52 @@ module yampa_rob_rename
     end
   end
 
-  // Look up producers, earlier slots of the group override the table
+  // Look up producers, earlier slots of the group override the table. The
+  // written bit also takes this cycle's writebacks, so that it matches the
+  // entry's status when the group first reaches D2.
   always_comb begin
     logic [REG_W-1:0] source;
     logic             found;
     logic [TAG_W-1:0] producer;
+    logic             written;
     for (int i = 0; i < OPERANDS; i++) begin
       source = src_reg[i*REG_W +: REG_W];
       found = alias_valid_q[source];
       producer = alias_tag_q[source];
+      written = alias_written_q[source];
+      for (int k = 0; k < BANKS; k++) begin
+        if (wbp_valid[k] && wbp_tag[k*TAG_W +: TAG_W] == producer) begin
+          written = 1'b1;
+        end
+      end
       for (int t = 0; t < i / 2; t++) begin
         if (writer[t] && d0_dst[t*REG_W +: REG_W] == source) begin
           found = 1'b1;
           producer = {tail_q, SLOT_W'(t)};
+          written = 1'b0;
         end
       end
       src_rob[i] = src_used[i] & found;
       src_tag[i*TAG_W +: TAG_W] = src_rob[i] ? producer : '0;
+      src_written[i] = src_rob[i] & written;
     end
   end
 
-  // Update the alias table, a rename beats a retirement clear
+  // Update the alias table, a rename beats a retirement clear. The written
+  // bits follow every presented writeback, not only the taken ones, to keep
+  // the judgement off this logic. A producer named here or in a renamed group
+  // is in flight or already written, so a discarded writeback of its tag
+  // never changes its bit.
   always_comb begin
     for (int r = 0; r < REGS; r++) begin
       alias_valid_d[r] = alias_valid_q[r];
       alias_tag_d[r] = alias_tag_q[r];
+      alias_written_d[r] = alias_written_q[r];
+      for (int k = 0; k < BANKS; k++) begin
+        if (wbp_valid[k] && wbp_tag[k*TAG_W +: TAG_W] == alias_tag_q[r]) begin
+          alias_written_d[r] = 1'b1;
+        end
+      end
       for (int k = 0; k < SLOTS; k++) begin
         if (ret_clr_valid[k] && ret_clr_reg[k*REG_W +: REG_W] == REG_W'(r) && ret_clr_tag[k*TAG_W +: TAG_W] == alias_tag_q[r]) begin
           alias_valid_d[r] = 1'b0;
@@ -132,6 +165,7 @@ module yampa_rob_rename
         if (run && writer[s] && d0_dst[s*REG_W +: REG_W] == REG_W'(r)) begin
           alias_valid_d[r] = 1'b1;
           alias_tag_d[r] = {tail_q, SLOT_W'(s)};
+          alias_written_d[r] = 1'b0;
         end
       end
     end
@@ -141,6 +175,7 @@ module yampa_rob_rename
     for (int r = 0; r < REGS; r++) begin
       alias_valid_q[r] <= alias_valid_d[r] & ~rst & ~flush;
       alias_tag_q[r] <= alias_tag_d[r];
+      alias_written_q[r] <= alias_written_d[r];
     end
   end
 
@@ -186,11 +221,37 @@ module yampa_rob_rename
     end
   end
 
+  // Snoop the writebacks for the buffered group
+  assign buffer_tag = buffer_q[GROUP_W+SLOTS+2*OPERANDS +: OPERANDS*TAG_W];
+
+  always_comb begin
+    for (int i = 0; i < OPERANDS; i++) begin
+      buffer_snoop[i] = buffer_written_q[i];
+      for (int k = 0; k < BANKS; k++) begin
+        if (wbp_valid[k] && wbp_tag[k*TAG_W +: TAG_W] == buffer_tag[i*TAG_W +: TAG_W]) begin
+          buffer_snoop[i] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (run) begin
+      buffer_written_q <= src_written;
+    end else begin
+      buffer_written_q <= buffer_snoop;
+    end
+  end
+
+  // Keep a copy of the buffer flag for the D2 load select, so that run and
+  // the allocation behind it stay off the select's fan-out
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       buffer_valid_q <= 1'b0;
+      buffer_select_q <= 1'b0;
     end else begin
       buffer_valid_q <= d2_hold & (buffer_valid_q | run);
+      buffer_select_q <= d2_hold & (buffer_valid_q | run);
     end
   end
 
@@ -205,7 +266,8 @@ module yampa_rob_rename
 
   always_ff @(posedge clk) begin
     if (!d2_hold) begin
-      d2_q <= buffer_valid_q ? buffer_q : renamed;
+      d2_q <= buffer_select_q ? buffer_q : renamed;
+      d2_written_q <= buffer_select_q ? buffer_snoop : src_written;
     end
   end
 
@@ -216,5 +278,6 @@ module yampa_rob_rename
   assign d2_src_rob = d2_q[GROUP_W+SLOTS+OPERANDS +: OPERANDS];
   assign d2_src_tag = d2_q[GROUP_W+SLOTS+2*OPERANDS +: OPERANDS*TAG_W];
   assign d2_src_reg = d2_q[GROUP_W+SLOTS+OPERANDS*(2+TAG_W) +: OPERANDS*REG_W];
+  assign d2_src_written = d2_written_q;
 
 endmodule
