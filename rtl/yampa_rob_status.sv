@@ -10,8 +10,8 @@ module yampa_rob_status
   input  logic [5:0]    alloc_group,
   input  logic [3:0]    alloc_slot_valid,
 
-  input  logic [3:0]    wbq_valid,
-  input  logic [31:0]   wbq_tag,
+  input  logic [3:0]    wbp_valid,
+  input  logic [31:0]   wbp_tag,
 
   input  logic [3:0]    drain_valid,
   input  logic [23:0]   drain_group,
@@ -46,10 +46,13 @@ module yampa_rob_status
     assign retired = retire_clr_valid[SLOT] && retire_clr_group == GROUP[5:0];
     assign group_done = retire_group_done && retire_clr_group == GROUP[5:0];
 
+    // Set written from every presented writeback, so that the judgement
+    // stays off the 256 entries. A discarded writeback hits an entry that is
+    // already written or not in flight, whose bit is reset at allocation.
     always_comb begin
       written_set = 1'b0;
       for (int b = 0; b < BANKS; b++) begin
-        if (wbq_valid[b] && wbq_tag[8*b +: 8] == e[7:0]) begin
+        if (wbp_valid[b] && wbp_tag[8*b +: 8] == e[7:0]) begin
           written_set = 1'b1;
         end
       end
