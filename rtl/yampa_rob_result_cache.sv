@@ -31,7 +31,6 @@ module yampa_rob_result_cache
   localparam logic [1:0] AGE_DROPPED = 2'd0;
   localparam logic [1:0] AGE_KEPT = 2'd1;
   localparam logic [1:0] AGE_HIT = 2'd2;
-  localparam logic [1:0] AGE_INSERTED = 2'd3;
 
   logic [LINES-1:0]   valid_q;
   logic [TAG_W-1:0]   tag_q [LINES];
@@ -42,6 +41,8 @@ module yampa_rob_result_cache
   logic [3:0]         rank [LINES];
 
   logic [BANKS-1:0]   insert;
+  logic [BANKS-1:0]   filled;
+  logic [BANKS-1:0]   rank_hot [LINES];
   logic [1:0]         insert_rank [BANKS];
   logic [BANKS-1:0]   line_insert [LINES];
   logic [LINES-1:0]   written;
@@ -53,6 +54,7 @@ module yampa_rob_result_cache
   logic [LINES-1:0]   touched;
   logic [LINES-1:0]   dropped;
   logic [1:0]         age [LINES];
+  logic [PAIRS-1:0]   order_kept;
 
   // Position of line pair (first, second) in the order bits, first < second
   function automatic int pair_index(int first, int second);
@@ -84,6 +86,15 @@ module yampa_rob_result_cache
     end
   end
 
+  // Decode the ranks that can take an insert
+  always_comb begin
+    for (int l = 0; l < LINES; l++) begin
+      for (int n = 0; n < BANKS; n++) begin
+        rank_hot[l][n] = rank[l] == 4'(n);
+      end
+    end
+  end
+
   // Take writebacks that are not in the group being allocated
   always_comb begin
     for (int k = 0; k < BANKS; k++) begin
@@ -106,7 +117,18 @@ module yampa_rob_result_cache
       for (int k = 0; k < BANKS; k++) begin
         line_insert[l][k] = insert[k] & (rank[l] == {2'b00, insert_rank[k]});
       end
-      written[l] = |line_insert[l];
+    end
+  end
+
+  // Mark the inserted lines from the count of inserts, which is shorter than
+  // the packing above and feeds the order update
+  always_comb begin
+    filled = '0;
+    for (int k = 0; k < BANKS; k++) begin
+      filled = filled | ({filled[BANKS-2:0], 1'b1} & {BANKS{insert[k]}});
+    end
+    for (int l = 0; l < LINES; l++) begin
+      written[l] = |(rank_hot[l] & filled);
     end
   end
 
@@ -148,12 +170,11 @@ module yampa_rob_result_cache
     end
   end
 
-  // Reorder lines, dropped ones oldest and inserted ones newest
+  // Reorder lines, dropped ones oldest and inserted ones newest. The order
+  // without inserts is found first, and the late written bits only pick.
   always_comb begin
     for (int l = 0; l < LINES; l++) begin
-      if (written[l]) begin
-        age[l] = AGE_INSERTED;
-      end else if (dropped[l]) begin
+      if (dropped[l]) begin
         age[l] = AGE_DROPPED;
       end else if (touched[l]) begin
         age[l] = AGE_HIT;
@@ -164,9 +185,14 @@ module yampa_rob_result_cache
     for (int i = 0; i < LINES; i++) begin
       for (int j = i + 1; j < LINES; j++) begin
         if (age[i] == age[j]) begin
-          order_d[pair_index(i, j)] = order_q[pair_index(i, j)];
+          order_kept[pair_index(i, j)] = order_q[pair_index(i, j)];
         end else begin
-          order_d[pair_index(i, j)] = age[i] < age[j];
+          order_kept[pair_index(i, j)] = age[i] < age[j];
+        end
+        if (written[i]) begin
+          order_d[pair_index(i, j)] = written[j] & order_q[pair_index(i, j)];
+        end else begin
+          order_d[pair_index(i, j)] = written[j] | order_kept[pair_index(i, j)];
         end
       end
     end
