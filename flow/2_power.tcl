@@ -45,48 +45,4 @@ foreach net [list $power_net $ground_net] {
   check_power_grid -net $net -floorplanning -error_file $report_dir/2_power_$net.rpt
 }
 
-# Write the feed points for the drop analysis and for sign-off
-proc bump_sources {net x_start} {
-  global bump_pitch bump_pad
-  set die [[block] getDieArea]
-  set layer [[ord::get_db_tech] findLayer M9]
-  set points {}
-  for {set y $::bump_row_offset} {$y < [um [$die yMax]]} {set y [expr {$y + $bump_pitch}]} {
-    for {set x $x_start} {$x < [um [$die xMax]]} {set x [expr {$x + $bump_pitch}]} {
-      foreach swire [[[block] findNet $net] getSWires] {
-        foreach box [$swire getWires] {
-          if {[$box getTechLayer] ne $layer} {
-            continue
-          }
-          set centre [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
-          if {abs($centre - $x) <= $bump_pad / 2.0 && [um [$box yMin]] <= $y && $y <= [um [$box yMax]]} {
-            lappend points [list $centre $y]
-          }
-        }
-      }
-    }
-  }
-  if {$points eq {}} {
-    error "no M9 strap of $net lies under a bump"
-  }
-  return $points
-}
-
-set toml [open $report_dir/power_sources.toml w]
-puts $toml "\[power\]"
-foreach net [list $power_net $ground_net] {
-  set points [bump_sources $net [dict get $bump_column_offset $net]]
-  set vsrc [open $build_dir/$net.vsrc w]
-  set entries {}
-  foreach point $points {
-    lassign $point x y
-    puts $vsrc [format "%.3f, %.3f, %.3f, %s" $x $y $m9_width [expr {$net eq $power_net ? 0.7 : 0.0}]]
-    lappend entries [format {["M9", %.3f, %.3f]} $x $y]
-  }
-  close $vsrc
-  puts $toml "sources.$net = \[[join $entries {, }]\]"
-  puts "$net: [llength $points] feed points"
-}
-close $toml
-
 save_stage 2_power

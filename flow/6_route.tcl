@@ -7,10 +7,21 @@ source $flow_dir/config/route.tcl
 load_stage 5_cts 1
 set_layers
 
+# Name the trunk nets for the router's own layer setting, which the tool
+# set-up gives as a hook: set_routing_layers -clock alone leaves the trunks
+# behind the clock gates free to climb to M7.
+set clock_trunk_nets {}
+dict for {net role} [clock_nets $clock_ports] {
+  if {$role eq "trunk"} {
+    lappend clock_trunk_nets [$net getName]
+  }
+}
+run_hook route_layers
+
 # Route globally and repair on the global routes
 global_route -congestion_report_file $report_dir/6_route_congestion.rpt
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
 detailed_placement

@@ -239,3 +239,12 @@ proc clock_port {inst} {
   }
   error "the clock of [$inst getName] could not be followed to a port"
 }
+
+# Source a step of the tool set-up from the folder that FLOW_HOOKS names,
+# where it gives one
+proc run_hook {name} {
+  if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]} {
+    puts "hook $name"
+    uplevel #0 [list source $::env(FLOW_HOOKS)/$name.tcl]
+  }
+}

@@ -9,6 +9,7 @@ AGED_SDC      ?= constraints/yampa_rob_func_aged.sdc
 FRESH_SDCS    ?= constraints/yampa_rob_func.sdc constraints/yampa_rob_shift.sdc
 OPENROAD      ?= openroad
 KLAYOUT       ?= klayout
+FLOW_HOOKS    ?=
 
 # Kit views. Liberty comes graded from build/kit, the rest from the platform.
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
@@ -34,7 +35,7 @@ FAST_LIBS     ?= $(call vt_libs,FF) $(KIT_DIR)/fakeregfile_64x64.lib
 
 export FLOW_DIR FLOW_THREADS DESIGN_TOP NETLIST FLOW_SDC AGED_SDC FRESH_SDCS
 export TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS TRACKS_TCL RC_TCL
-export CELL_GDS LAYER_MAP RCX_RULES
+export CELL_GDS LAYER_MAP RCX_RULES FLOW_HOOKS
 
 # Inputs of each stage, hashed by content
 flow_common      = flow/common.tcl
@@ -47,8 +48,9 @@ scan_inputs      = flow/3_scan.tcl flow/config/scan.tcl flow/scan_swap.tcl \
                    flow/scan_stitch.tcl $(FLOW_DIR)/2_power.hash
 place_inputs     = flow/4_place.tcl flow/config/place.tcl $(FLOW_DIR)/3_scan.hash
 cts_inputs       = flow/5_cts.tcl flow/config/cts.tcl $(FLOW_DIR)/4_place.hash
-route_inputs     = flow/6_route.tcl flow/config/route.tcl $(FLOW_DIR)/5_cts.hash
-final_inputs     = flow/6_finish.tcl flow/config/route.tcl \
+route_inputs     = flow/6_route.tcl flow/config/route.tcl $(wildcard $(FLOW_HOOKS)/*.tcl) \
+                   $(FLOW_DIR)/5_cts.hash
+final_inputs     = flow/6_finish.tcl flow/config/route.tcl flow/config/power.tcl \
                    $(FLOW_DIR)/6_route.hash
 
 # Write a hash file only when its content changes, so that make follows

@@ -23,8 +23,8 @@ foreach line [split $text "\n"] {
     dict set results $clock [list [expr {min([lindex $previous 0], $early)}] [expr {max([lindex $previous 1], $late)}]]
   }
 }
-if {[dict size $results] == 0} {
-  error "no clock latency found: is the tree built?"
+if {[dict size $results] == 0 || [lindex [dict get $results clk] 1] <= 0.0} {
+  error "no clock latency at the registers: $name has no clock tree"
 }
 
 # Count the clock gates in front of every register and macro

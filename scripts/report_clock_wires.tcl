@@ -4,13 +4,41 @@ source [file join [file dirname [info script]] report_setup.tcl]
 source $flow_dir/config/cts.tcl
 set name [load_report_design 0]
 
-# Trunk wire below M5 may only be the short stub that reaches a pin
-set stub_limit 0.5
+# Trunk wire below M5 may only be a short stub that ends at a pin of its net
+set stub_limit 1.5
+set stub_reach 0.5
 
-# Sort the clock nets into trunk and leaf nets
+# Sort the clock nets into trunk and leaf nets, and keep the pin boxes of
+# the trunk nets
 set roles [dict create]
+set pin_boxes [dict create]
 dict for {net role} [clock_nets $clock_ports] {
   dict set roles [$net getName] $role
+  if {$role eq "trunk"} {
+    set boxes {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    dict set pin_boxes [$net getName] $boxes
+  }
+}
+
+proc near_pin {net x y} {
+  set reach [dbu $::stub_reach]
+  foreach box [dict get $::pin_boxes $net] {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 - $reach && $x <= $x1 + $reach && $y >= $y0 - $reach && $y <= $y1 + $reach} {
+      return 1
+    }
+  }
+  return 0
 }
 if {[dict size $roles] == 0} {
   error "no clock nets found"
@@ -57,8 +85,10 @@ while {[gets $channel line] >= 0} {
           dict set length $role $layer [expr {[dict exists $length $role $layer] ? [dict get $length $role $layer] + $segment : $segment}]
           incr routed
           set level [string range $layer 1 end]
-          if {$role eq "trunk" && ($level < 5 || $level > 6) && $segment > $stub_limit} {
-            lappend stubs [format "%s %s %.2f um" $net $layer $segment]
+          if {$role eq "trunk" && ($level < 5 || $level > 6)
+              && !($level < 5 && $segment <= $stub_limit && ([near_pin $net $px $py] || [near_pin $net $x $y]))} {
+            lappend stubs [format "%s %s %.2f um at %.2f %.2f" $net $layer $segment \
+              [expr {double($px) / $units}] [expr {double($py) / $units}]]
           }
         }
       }

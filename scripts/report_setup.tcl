@@ -35,7 +35,7 @@ proc load_report_design {with_timing} {
     }
     read_constraints $built $sdc
     if {[regexp {^6_} $name]} {
-      extract_parasitics -ext_model_file $::env(RCX_RULES)
+      extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
     } else {
       estimate_parasitics -placement
     }

@@ -25,10 +25,10 @@ set macro_m5_width 0.504
 set macro_stack_rows 4
 
 # Main mesh, block pins on M9
-set m8_width 1.6
+set m8_width 2.0
 set m8_pitch 10.8
 set m8_offset 2.7
-set m9_width 1.6
+set m9_width 2.0
 set m9_pitch 10.8
 set m9_offset 2.7
 
@@ -37,13 +37,3 @@ set upper_cut_pitch 0.114
 
 # Keep the M6 straps this far from a macro
 set macro_grid_halo 1.0
-
-# Feed points. The package has rows of bumps every bump_pitch um, VDD and
-# VSS alternating along each row, every bump_pitch / 2 um, so that each
-# rail has a bump every bump_pitch um both ways. Each bump has a square pad
-# of bump_pad um over the M9 straps, and every M9 strap of the rail under a
-# pad is a source at the pad's centre line.
-set bump_pitch 40.0
-set bump_row_offset 20.0
-set bump_column_offset {VDD 10.0 VSS 30.0}
-set bump_pad 16.0

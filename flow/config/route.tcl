@@ -3,6 +3,10 @@
 set route_bottom_layer M2
 set route_top_layer M7
 
+# Repair on the global routes keeps 10% of each slew limit in hand for
+# what detailed routing adds
+set route_slew_margin 10
+
 # Rows are filled after routing with plain fillers of every threshold
 # flavour, so that each gap takes its neighbours' implant. Decap cells put
 # in after routing can break the spacing to the wires.
@@ -13,3 +17,12 @@ set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set macro_power 3.0e-3
 set drop_corner fast
 set drop_limit_pct 3.0
+
+# Feed points. The package has rows of bumps bump_pitch um apart, centred
+# on the block, with VDD and VSS alternating every bump_pitch / 2 um along
+# each row and from row to row, a checkerboard in which each rail has a
+# bump every bump_pitch um along a row. Each bump has a square pad of
+# bump_pad um over the M9 straps, and every M9 strap of the rail under a
+# pad is a source at the pad's centre.
+set bump_pitch 40.0
+set bump_pad 16.0
