@@ -1,0 +1,13 @@
+# Yampa-ROB constraints, scan shift, aged
+
+# Set the mode
+set core_period 10000
+set apb_period 10000
+set shift 1
+set aged 1
+
+# Read the shared files, by clock and interface
+set constraint_dir [file dirname [file normalize [info script]]]
+foreach part {clocks test boundary derates ports resets crossings} {
+    source [file join $constraint_dir $part.tcl]
+}
