@@ -322,6 +322,26 @@ is inside the block need no bank read. Bank conflicts change only the timing
 on ``opnd_*`` and ``disp_ready``; values and ready bits follow the table above
 in every case.
 
+Result cache
+------------
+
+The result cache holds ``RESULT_CACHE_ENTRIES`` recent results, so that most
+ROB sources need no bank read. A group looks it up in its first cycle of
+operand read, cycle ``n+2`` for a group taken in cycle ``n``, or later when a
+group ahead of it stalls. The lines follow these rules:
+
+- a taken writeback presented in cycle ``W`` is inserted at the end of cycle
+  ``W+2``, so a lookup in cycle ``W+3`` or later can hit it;
+- up to four inserts a cycle go, in bus order, to the least recently used
+  lines, and an insert makes its line the most recently used;
+- a hit makes its line the most recently used, after the inserts of the same
+  cycle; an insert wins over a hit or an invalidation of the same line;
+- allocating a group invalidates every line of its four tags, and the
+  invalidated lines become the least recently used;
+- a flush or a core reset empties the cache;
+- with ``CTRL.CACHE_EN`` low, lookups miss and nothing is inserted, while
+  invalidation and emptying go on.
+
 Writeback
 ---------
 
