@@ -1,7 +1,7 @@
 # Yampa-ROB constraints for placement and the clock tree
 
-# Set function with aging, and leave scan_en and test_mode free, so that
-# repair also closes the shift paths and the reset bypass
+# Set function with aging, and leave scan_en free, so that repair also
+# closes the shift paths
 set core_period 1111
 set apb_period 10000
 set shift 0
@@ -12,3 +12,9 @@ set constraint_dir [file dirname [file normalize [info script]]]
 foreach part {clocks boundary derates ports resets crossings} {
     source [file join $constraint_dir $part.tcl]
 }
+
+# Hold test_mode low. Left free, its input budget puts the reset bypass of
+# both synchronizers on a 555 ps path into every register, and placement
+# spent tens of thousands of buffers on it. The shift modes time the bypass
+# at their own period at sign-off.
+set_case_analysis 0 [get_ports test_mode]
