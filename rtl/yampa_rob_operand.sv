@@ -34,9 +34,9 @@ module yampa_rob_operand
   output logic [BANKS*GROUP_W-1:0]  opm_raddr,
   input  logic [BANKS*XLEN-1:0]     opm_rdata,
 
-  input  logic [BANKS-1:0]          wbq_valid,
-  input  logic [BANKS*TAG_W-1:0]    wbq_tag,
-  input  logic [BANKS*XLEN-1:0]     wbq_value,
+  input  logic [BANKS-1:0]          wbp_valid,
+  input  logic [BANKS*TAG_W-1:0]    wbp_tag,
+  input  logic [BANKS*XLEN-1:0]     wbp_value,
 
   output logic [BANKS-1:0]          conflict_event,
 
@@ -61,6 +61,7 @@ module yampa_rob_operand
   logic [OPERANDS-1:0]       same_bank [OPERANDS];
   logic [OPERANDS-1:0]       same_tag [OPERANDS];
   logic [BANKS-1:0]          bank_hot [OPERANDS];
+  logic [BANKS-1:0]          snoop_bus [OPERANDS];
   logic [OPERANDS-1:0]       snoop_hit;
   logic [XLEN-1:0]           snoop_value [OPERANDS];
   logic [OPERANDS-1:0]       capture_en;
@@ -85,6 +86,7 @@ module yampa_rob_operand
   logic [GROUP_W-1:0]        d3_group_q;
   logic [SLOTS-1:0]          d3_slot_valid_q;
   logic [OPERANDS*TAG_W-1:0] d3_tag_q;
+  logic [BANKS-1:0]          d3_snoop_bus [OPERANDS];
   logic [OPERANDS-1:0]       d3_snoop_hit;
   logic [XLEN-1:0]           d3_snoop_value [OPERANDS];
   logic [XLEN-1:0]           d3_value [OPERANDS];
@@ -221,15 +223,25 @@ module yampa_rob_operand
     end
   end
 
-  // Snoop the taken writebacks in D2
+  // Snoop the presented writebacks in D2, before their judgement. Only an
+  // operand that is not ready takes one, and its producer is in flight with
+  // no writeback yet, so every presented writeback of its tag is taken except
+  // a second one in the same cycle. The lowest bus wins, as in the judgement.
   always_comb begin
     for (int i = 0; i < OPERANDS; i++) begin
-      snoop_hit[i] = 1'b0;
+      for (int k = 0; k < BANKS; k++) begin
+        snoop_bus[i][k] = wbp_valid[k] && wbp_tag[k*TAG_W +: TAG_W] == d2_src_tag[i*TAG_W +: TAG_W];
+        for (int a = 0; a < k; a++) begin
+          if (wbp_valid[a] && wbp_tag[a*TAG_W +: TAG_W] == d2_src_tag[i*TAG_W +: TAG_W]) begin
+            snoop_bus[i][k] = 1'b0;
+          end
+        end
+      end
+      snoop_hit[i] = |snoop_bus[i];
       snoop_value[i] = '0;
       for (int k = 0; k < BANKS; k++) begin
-        if (wbq_valid[k] && wbq_tag[k*TAG_W +: TAG_W] == d2_src_tag[i*TAG_W +: TAG_W]) begin
-          snoop_hit[i] = 1'b1;
-          snoop_value[i] = snoop_value[i] | wbq_value[k*XLEN +: XLEN];
+        if (snoop_bus[i][k]) begin
+          snoop_value[i] = snoop_value[i] | wbp_value[k*XLEN +: XLEN];
         end
       end
     end
@@ -312,15 +324,22 @@ module yampa_rob_operand
     d3_tag_q <= d2_src_tag;
   end
 
-  // Snoop the taken writebacks in D3
+  // Snoop the presented writebacks in D3, lowest bus first as in D2
   always_comb begin
     for (int i = 0; i < OPERANDS; i++) begin
-      d3_snoop_hit[i] = 1'b0;
+      for (int k = 0; k < BANKS; k++) begin
+        d3_snoop_bus[i][k] = wbp_valid[k] && wbp_tag[k*TAG_W +: TAG_W] == d3_tag_q[i*TAG_W +: TAG_W];
+        for (int a = 0; a < k; a++) begin
+          if (wbp_valid[a] && wbp_tag[a*TAG_W +: TAG_W] == d3_tag_q[i*TAG_W +: TAG_W]) begin
+            d3_snoop_bus[i][k] = 1'b0;
+          end
+        end
+      end
+      d3_snoop_hit[i] = ~ready_q[i] & (|d3_snoop_bus[i]);
       d3_snoop_value[i] = '0;
       for (int k = 0; k < BANKS; k++) begin
-        if (wbq_valid[k] && wbq_tag[k*TAG_W +: TAG_W] == d3_tag_q[i*TAG_W +: TAG_W]) begin
-          d3_snoop_hit[i] = ~ready_q[i];
-          d3_snoop_value[i] = d3_snoop_value[i] | wbq_value[k*XLEN +: XLEN];
+        if (d3_snoop_bus[i][k]) begin
+          d3_snoop_value[i] = d3_snoop_value[i] | wbp_value[k*XLEN +: XLEN];
         end
       end
     end

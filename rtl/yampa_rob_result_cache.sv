@@ -13,6 +13,7 @@ module yampa_rob_result_cache
   input  logic                      alloc_valid,
   input  logic [GROUP_W-1:0]        alloc_group,
 
+  input  logic [BANKS-1:0]          wbp_valid,
   input  logic [BANKS-1:0]          wbq_valid,
   input  logic [BANKS*TAG_W-1:0]    wbq_tag,
   input  logic [BANKS*XLEN-1:0]     wbq_value,
@@ -39,6 +40,11 @@ module yampa_rob_result_cache
   logic [PAIRS-1:0]   order_d;
   logic [LINES-1:0]   older [LINES];
   logic [3:0]         rank [LINES];
+
+  logic [BANKS-1:0]       pending_valid_q;
+  logic [BANKS*TAG_W-1:0] pending_tag_q;
+  logic [BANKS*XLEN-1:0]  pending_value_q;
+  logic                   pending_clk;
 
   logic [BANKS-1:0]   insert;
   logic [BANKS-1:0]   filled;
@@ -95,11 +101,33 @@ module yampa_rob_result_cache
     end
   end
 
+  // Hold the taken writebacks for a cycle, which keeps the judgement off the
+  // line and order updates. A flush drops them with the lines.
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      pending_valid_q <= '0;
+    end else begin
+      pending_valid_q <= wbq_valid;
+    end
+  end
+
+  yampa_rob_clock_gate u_pending_gate (
+    .clk       (clk),
+    .enable    (|wbp_valid),
+    .scan_en   (scan_en),
+    .gated_clk (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_tag_q <= wbq_tag;
+    pending_value_q <= wbq_value;
+  end
+
   // Take writebacks that are not in the group being allocated
   always_comb begin
     for (int k = 0; k < BANKS; k++) begin
-      insert[k] = wbq_valid[k] & cfg_cache_en & ~rst;
-      if (alloc_valid && wbq_tag[k*TAG_W+SLOT_W +: GROUP_W] == alloc_group) begin
+      insert[k] = pending_valid_q[k] & cfg_cache_en & ~rst;
+      if (alloc_valid && pending_tag_q[k*TAG_W+SLOT_W +: GROUP_W] == alloc_group) begin
         insert[k] = 1'b0;
       end
     end
@@ -139,8 +167,8 @@ module yampa_rob_result_cache
       value_d[l] = '0;
       for (int k = 0; k < BANKS; k++) begin
         if (line_insert[l][k]) begin
-          tag_d[l] = tag_d[l] | wbq_tag[k*TAG_W +: TAG_W];
-          value_d[l] = value_d[l] | wbq_value[k*XLEN +: XLEN];
+          tag_d[l] = tag_d[l] | pending_tag_q[k*TAG_W +: TAG_W];
+          value_d[l] = value_d[l] | pending_value_q[k*XLEN +: XLEN];
         end
       end
     end
@@ -170,7 +198,8 @@ module yampa_rob_result_cache
     end
   end
 
-  // Reorder lines, dropped ones oldest and inserted ones newest. The order
+  // Reorder lines, oldest first: dropped, kept, inserted, hit. An inserted
+  // line counts as inserted even when it is also hit or dropped. The order
   // without inserts is found first, and the late written bits only pick.
   always_comb begin
     for (int l = 0; l < LINES; l++) begin
@@ -189,10 +218,14 @@ module yampa_rob_result_cache
         end else begin
           order_kept[pair_index(i, j)] = age[i] < age[j];
         end
-        if (written[i]) begin
-          order_d[pair_index(i, j)] = written[j] & order_q[pair_index(i, j)];
+        if (written[i] && written[j]) begin
+          order_d[pair_index(i, j)] = order_q[pair_index(i, j)];
+        end else if (written[i]) begin
+          order_d[pair_index(i, j)] = age[j] == AGE_HIT;
+        end else if (written[j]) begin
+          order_d[pair_index(i, j)] = age[i] != AGE_HIT;
         end else begin
-          order_d[pair_index(i, j)] = written[j] | order_kept[pair_index(i, j)];
+          order_d[pair_index(i, j)] = order_kept[pair_index(i, j)];
         end
       end
     end
