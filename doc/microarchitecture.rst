@@ -23,15 +23,17 @@ Pipeline
    * - D1
      - 1
      - rename
-     - alias lookup of eight sources, same-group overrides, allocation of
-       the tail group, alias update, destination macro write; the result
-       goes to the D2 register, or to the rename buffer when D2 holds
+     - alias lookup of eight sources with each producer's written bit,
+       same-group overrides, allocation of the tail group, alias update,
+       destination macro write; the result goes to the D2 register, or to
+       the rename buffer when D2 holds
    * - D2
      - 2
      - operand
-     - done and written bits, result cache lookup, ARF read, bank
-       arbitration, one read a bank a cycle from the write queue or the
-       operand macro, writeback snoop into the capture registers
+     - result cache lookup, ARF read, bank arbitration from the written
+       bits that rename carried, one read a bank a cycle from the write
+       queue or the operand macro, writeback snoop into the capture
+       registers
    * - D3
      - 3
      - operand
@@ -45,7 +47,8 @@ Pipeline
      - ``W+1``
      - writeback
      - ``wb_*`` registered at the east edge, entry judged, queue push,
-       cache insert, written bit set
+       written bit set; the taken writebacks are registered once more and
+       inserted into the result cache at the end of ``W+2``
    * - Q
      - ``W+2`` on
      - write queue
@@ -64,8 +67,13 @@ Pipeline
 D1 runs in a cycle only when the rename buffer is empty at its start, so a hold
 in D2 stops D1 one cycle later from a register and never gates the alias
 update. A group in D2 with ``k`` reads on one bank stays ``k-1`` extra cycles.
-Status bits are read in the group's first D2 cycle; from then on, the snoop of
-the registered writebacks in every D2 and D3 cycle keeps the ready rule exact.
+The written bits come with the group from rename, which keeps one for each
+alias entry and snoops the writebacks while the group waits. From the first D2
+cycle on, the snoop of the registered writebacks in every D2 and D3 cycle
+keeps the ready rule exact. The snoop takes every presented writeback, the
+lowest bus first, without the judgement: the producer that an operand waits
+for is in flight and not yet written, so its first writeback is always
+taken.
 
 Units
 -----
@@ -157,13 +165,17 @@ driven from a register unless it is marked combinational.
      - retire
      - R1 cycle: clear alias entries that still hold the tag; a rename
        update of the same register in that cycle wins
-   * - ``st_done[255:0]``, ``st_written[255:0]``
+   * - ``st_slot_valid``, ``st_done``, ``st_written``, ``st_code``
      - status
-     - entry bits, read by the operand unit
+     - entry bits, read by the writeback judgement and retirement
    * - ``wbq_valid[3:0]``, ``wbq_tag[31:0]``, ``wbq_value[255:0]``
      - writeback
      - combinational, W1 cycle: writebacks that were taken (not
-       discarded); the cache inserts them and the operand unit snoops them
+       discarded); the cache registers them and inserts them a cycle later
+   * - ``wbp_valid[3:0]``, ``wbp_tag[31:0]``, ``wbp_value[255:0]``
+     - writeback
+     - W1 registers: every presented writeback, snooped by rename and the
+       operand unit
    * - ``fwd_valid[3:0]``, ``fwd_tag[31:0]``
      - operand
      - combinational, D2 cycle: the entry that bank ``b`` reads in this
@@ -201,7 +213,7 @@ Sizes
    * - store
      - bits
    * - alias table
-     - 32 x 9
+     - 32 x 10 (valid, tag, written)
    * - ARF
      - 32 x 64
    * - entry bits (slot valid, done, written, code)
