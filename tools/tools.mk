@@ -20,5 +20,8 @@ PNR = $(LAYPNR)
 # Simulation
 SIM = $(POPPY) sim
 
+# One simulation run of a file list, RTL or netlist, for the project's checks
+SIM_RUN = POPPY=$(POPPY) tools/simulate.sh
+
 # Equivalence of a netlist to the RTL
 EQUIV = tools/eqcheck.sh
