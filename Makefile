@@ -1,0 +1,144 @@
+# Yampa-ROB
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := help
+
+DESIGN_TOP  ?= yampa_rob
+BUILD       ?= build
+THREADS     ?= 8
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+include tools/tools.mk
+-include flow/flow.mk
+FLOW_DIR    ?= $(BUILD)/flow
+
+# Sources, in the order of the design description
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Result cache size for trial synthesis; empty takes the RTL's default
+RESULT_CACHE_ENTRIES ?=
+
+.PHONY: help kit kit-check synth sdc-check eqcheck bench early ci signoff clean FORCE
+
+help:
+	@echo "make kit                graded technology set-up in $(KIT_DIR)"
+	@echo "make kit-check          hold $(KIT_DIR) to the kit and the grade"
+	@echo "make synth              synthesis into $(SYNTH_DIR) [RESULT_CACHE_ENTRIES=n]"
+	@echo "make sdc-check          every mode's constraints at both corners [NETLIST=file SDC_BUILT='0 1']"
+	@echo "make eqcheck            netlist against the RTL [NETLIST=file]"
+	@echo "make bench              lock, design and bench checks of sign-off"
+	@echo "make early              sign-off's early checks on the placed design"
+	@echo "make ci                 bench, flow to global placement, equivalence, early checks"
+	@echo "make signoff            every level from the sources to GDS, then sign-off"
+	@echo "make clean              remove $(BUILD)"
+
+# Graded technology set-up
+#
+# flow/grade/grade.tcl writes tightened copies of the kit's Liberty files
+# into $(KIT_DIR): 100 ps of transition on data pins and 60 ps on clock pins.
+# 'write KIT OUT' grades, 'check KIT OUT' holds a folder to the kit and the
+# grade. Nothing is copied into the repository.
+KIT_DIR   ?= $(BUILD)/kit
+KIT_STAMP := $(KIT_DIR)/grade.log
+
+kit: $(KIT_STAMP)
+
+$(KIT_STAMP): flow/grade/grade.tcl
+	@mkdir -p $(KIT_DIR)
+	tclsh flow/grade/grade.tcl write $(PLATFORM_DIR) $(KIT_DIR) > $@.$$$$ || { cat $@.$$$$; rm -f $@.$$$$; exit 1; }; \
+	  tail -1 $@.$$$$; mv $@.$$$$ $@
+
+$(KIT_DIR)/%.lib: | $(KIT_STAMP)
+	@test -f $@ || { echo "the grade wrote no $@"; exit 1; }
+
+kit-check:
+	tclsh flow/grade/grade.tcl check $(PLATFORM_DIR) $(KIT_DIR)
+
+# Synthesis
+SYNTH_DIR     ?= $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
+SYNTH_SDC     ?= constraints/yampa_rob_func_aged.sdc
+SDC_PARTS     := $(foreach part,clocks test boundary derates ports resets crossings,constraints/$(part).tcl)
+SYNTH_VT      ?= LVT RVT SLVT
+SYNTH_LIBS    := $(foreach vt,$(SYNTH_VT),$(foreach part,AO_211120 INVBUF_220122 OA_211120 SEQ_220123 SIMPLE_211120,\
+                   $(KIT_DIR)/asap7sc7p5t_$(word 1,$(subst _, ,$(part)))_$(vt)_SS_nldm_$(word 2,$(subst _, ,$(part))).lib)) \
+                 $(KIT_DIR)/fakeregfile_64x64.lib
+SYNTH_LEFS    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                 $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+
+synth: $(SYNTH_NETLIST)
+
+# Record the settings, so that a change of them synthesizes again
+$(SYNTH_DIR)/settings.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "RESULT_CACHE_ENTRIES=$(RESULT_CACHE_ENTRIES) VT=$(SYNTH_VT) LEAK=$(SYNTH_LEAK_PRICE)" > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(SYNTH_NETLIST): $(RTL_FILES) design.json tools/synth.tcl $(SYNTH_SDC) $(SDC_PARTS) \
+                  $(SYNTH_DIR)/settings.txt | $(KIT_STAMP)
+	@echo "synthesis of $(DESIGN_TOP) into $(SYNTH_DIR)"
+	@rm -rf $(SYNTH_DIR)/stages
+	SYNTH_DIR=$(SYNTH_DIR) DESIGN_TOP=$(DESIGN_TOP) SYNTH_THREADS=$(THREADS) \
+	  SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
+	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+	  RESULT_CACHE_ENTRIES="$(RESULT_CACHE_ENTRIES)" RTL_FILES="$(RTL_FILES)" \
+	  SYNTH_SDC=$(SYNTH_SDC) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	  $(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(SYNTH_DIR)/counts.txt
+
+# Constraints of every mode at the slow and fast corners, read by the timer
+# on a netlist
+NETLIST     ?= $(SYNTH_NETLIST)
+SDC_DIR     ?= $(BUILD)/sdc
+SDC_MODES   ?= func func_aged shift shift_aged flow
+SDC_BUILT   ?= 0
+
+SDC_LOGS    := $(foreach mode,$(SDC_MODES),$(foreach role,slow fast,$(SDC_DIR)/$(mode)_$(role).log))
+sdc_role     = $(lastword $(subst _, ,$*))
+sdc_mode     = $(patsubst %_$(sdc_role),%,$*)
+sdc_libs     = $(if $(filter fast,$(sdc_role)),$(subst _SS_,_FF_,$(SYNTH_LIBS)),$(SYNTH_LIBS))
+
+sdc-check: $(NETLIST) | $(KIT_STAMP)
+	@rm -f $(SDC_LOGS)
+	@$(MAKE) --no-print-directory -k -j $(THREADS) $(SDC_LOGS)
+
+$(SDC_DIR)/%.log:
+	@mkdir -p $(@D)
+	@CHECK_SDC=constraints/yampa_rob_$(sdc_mode).sdc CHECK_ROLE=$(sdc_role) CHECK_LIBS="$(sdc_libs)" \
+	  CHECK_NETLIST=$(NETLIST) CHECK_TOP=$(DESIGN_TOP) CHECK_BUILT="$(SDC_BUILT)" \
+	  sta -no_splash -exit constraints/check_constraints.tcl > $@.part 2>&1; status=$$?; \
+	  grep "^SDC \|check_setup\|clock_tree_built" $@.part; mv $@.part $@; exit $$status
+
+# Equivalence of a netlist to the RTL, guided by the synthesis stages
+EQUIV_DIR  ?= $(BUILD)/eqcheck
+
+eqcheck: $(SYNTH_NETLIST)
+	DESIGN_TOP=$(DESIGN_TOP) RTL_FILES="$(RTL_FILES)" RESULT_CACHE_ENTRIES="$(RESULT_CACHE_ENTRIES)" \
+	  EQUIV_LIBS="$(SYNTH_LIBS)" EQUIV_HINTS=$(SYNTH_DIR)/stages \
+	  EQUIV_THREADS=$(THREADS) $(EQUIV) $(NETLIST) $(EQUIV_DIR)
+
+# Sign-off
+SIGNOFF_CONFIG ?= signoff/$(DESIGN_TOP).toml
+EARLY_INPUT    ?= $(FLOW_DIR)/4_place.def
+PLACED_NETLIST ?= $(FLOW_DIR)/4_place.v
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench
+
+early: $(EARLY_INPUT)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(EARLY_INPUT) --out $(BUILD)/signoff-early
+
+$(FLOW_DIR)/4_place.def: $(FLOW_DIR)/4_place.odb
+
+ci: bench
+	$(MAKE) place
+	$(MAKE) eqcheck NETLIST=$(PLACED_NETLIST)
+	$(MAKE) early
+
+signoff: kit synth final
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+clean:
+	rm -rf $(BUILD)/*
