@@ -125,15 +125,17 @@ module scan_shift_tb;
   endtask
 
   initial begin
-    int passed = 0;
+    int passed;
     fork
       shift_domain(1'b0);
       shift_domain(1'b1);
     join
 
     // Report each chain
+    passed = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      bit ok = checked[chain] > 0 && mismatches[chain] == 0 && transitions[chain] > 0;
+      bit ok;
+      ok = checked[chain] > 0 && mismatches[chain] == 0 && transitions[chain] > 0;
       $display("chain %0d shift: clock %s, length %0d, %0d bits checked, %0d mismatches, %0d unknown, %0d transitions, %s",
                chain, CHAIN_ON_PCLK[chain] ? "pclk" : "clk", CHAIN_LENGTH[chain], checked[chain],
                mismatches[chain], unknowns[chain], transitions[chain], ok ? "pass" : "FAIL");
