@@ -384,8 +384,12 @@ proc check_chain {chain record ports instances drivers} {
     incr index
   }
 
-  # Hold every register of the chain to the chain's clock
+  # Hold every register of the chain to the chain's clock, pclk for the last chain
   set clock [dict get $record clock]
+  set planned [expr {$chain == 15 ? "pclk" : "clk"}]
+  if {$clock ne $planned} {
+    lappend problems "file puts the chain on $clock, not $planned"
+  }
   set strays 0
   foreach register $found {
     set root [clock_root [dict get $instances $register pins CLK] $drivers $instances]
