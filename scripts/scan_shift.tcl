@@ -34,14 +34,11 @@ proc net_name {text} {
 proc read_models {files} {
   set models [dict create]
   foreach path $files {
-    set text [read_file $path]
-    foreach {whole name body} [regexp -all -inline {\mmodule\s+(\w+)\s*([^;]*);} $text] {
-      dict set models $name [dict create inputs {} outputs {} file $path]
-    }
     set current ""
-    foreach line [split $text "\n"] {
+    foreach line [split [read_file $path] "\n"] {
       if {[regexp {^\s*module\s+(\w+)} $line -> name]} {
         set current $name
+        dict set models $name [dict create inputs {} outputs {}]
       } elseif {[regexp {^\s*endmodule} $line]} {
         set current ""
       } elseif {$current ne "" && [regexp {^\s*(input|output)\s+(.*?)\s*[;,]?\s*$} $line -> direction rest]} {
@@ -191,6 +188,9 @@ proc write_cell_wrappers {path cells models} {
 proc model_files {platform_dir} {
   set kit [file join $platform_dir verilog stdcell]
   set files [lsort [glob -nocomplain [file join $kit asap7sc7p5t_*.v]]]
+  if {[llength $files] == 0} {
+    return -code error "no cell models in $kit"
+  }
   lappend files [file join $kit empty.v]
   foreach path $files {
     if {![file exists $path]} {
