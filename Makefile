@@ -11,6 +11,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
 -include flow/flow.mk
+include scripts/checks.mk
 FLOW_DIR    ?= $(BUILD)/flow
 
 # Sources, in the order of the design description

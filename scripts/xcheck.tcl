@@ -5,9 +5,6 @@ package require json
 
 set always_checked {disp_ready opnd_valid ret_valid ret_flush cred_return fill_out[287:256]
                     apb_pready apb_pslverr}
-for {set chain 0} {$chain < 16} {incr chain} {
-  lappend always_checked "scan_out\[$chain\]"
-}
 
 proc fail_check {message} {
   puts "xcheck: $message"
@@ -114,7 +111,8 @@ proc main {argv} {
   file copy -force $netlist $netlist_copy
   puts "xcheck: RTL and [file normalize $netlist]"
   puts "xcheck: data outputs are not checked: opnd_value, apb_prdata, fill_out\[255:0\], ret_* lanes\
-    with ret_valid low, opnd_* fields with opnd_valid low and opnd_tag where opnd_ready is high"
+    with ret_valid low, opnd_* fields with opnd_valid low, opnd_tag where opnd_ready is high, and\
+    scan_out, which shows the last register of each chain"
 
   if {[catch {rtl_files} sources]} {
     fail_check $sources

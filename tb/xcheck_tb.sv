@@ -125,9 +125,8 @@ module xcheck_tb;
       check("ret_flush", ret_flush);
       check("cred_return", cred_return);
       check("fill_out[287:256]", fill_out[287:256]);
-      if (apb_checking) begin
-        for (int chain = 0; chain < 16; chain++) check($sformatf("scan_out[%0d]", chain), scan_out[chain]);
-      end
+      // Leave scan_out unchecked: in function it shows the chain's last
+      // register, which may be a data register that reset leaves alone
 
       // Operand fields only with opnd_valid, and a tag only where not ready
       if (opnd_valid === 1'b1) begin
