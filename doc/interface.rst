@@ -260,6 +260,13 @@ register equal to the source register and ``disp_dst_used`` set. Earlier slots
 of the same group count as older. Invalid slots and slots with
 ``disp_dst_used`` low are never producers.
 
+Rename takes place in the cycle after the group is taken, cycle ``n+1`` for a
+group taken in cycle ``n``. An operation that retires on ``ret_*`` in cycle
+``n+1`` or earlier is no longer in flight for that group, so its value comes
+from the ARF. One that retires in cycle ``n+2`` or later is still the group's
+producer. A group waiting behind a stall is renamed later, and the same rule
+then holds from its rename cycle.
+
 Operands
 --------
 
