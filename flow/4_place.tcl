@@ -9,7 +9,9 @@ set_layers
 set_placement_padding -global -left $place_padding -right $place_padding
 global_placement -timing_driven -routability_driven -density $place_density
 
-# Let repair size the scan enable tree from here on
+# Let repair size the scan enable tree from here on. Held, the tree kept
+# its buffers while repair added its own around them, and more nets ended
+# over the slew limit after routing.
 foreach inst [[block] getInsts] {
   if {[string match scan_enable_tree_* [$inst getName]]} {
     $inst setDoNotTouch 0

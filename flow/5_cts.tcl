@@ -21,8 +21,10 @@ foreach inst [macro_insts] {
 }
 puts "clock tree: [llength $macro_clock_pins] macro clock pins held back"
 
-# Build the trees with clock wires priced on M5
+# Build the trees with clock wires priced on M5, to a tighter slew than the
+# constraints ask, for the detours that the trunk rule and layers bring
 set_wire_rc -clock -layer M5
+set_max_transition -clock_path $clock_build_slew [all_clocks]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -sink_clustering_size $clock_sink_cluster -apply_ndr none
 

@@ -24,6 +24,7 @@ estimate_parasitics -global_routing
 repair_design -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
+repair_design -slew_margin $route_slew_margin
 detailed_placement
 global_connect
 global_route -congestion_report_file $report_dir/6_route_congestion.rpt
@@ -31,6 +32,18 @@ global_route -congestion_report_file $report_dir/6_route_congestion.rpt
 # Route in detail on M2 to M7
 detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
   -output_drc $report_dir/6_route_drc.rpt
+
+# Repair the slews that the extracted routes show, and route the nets that
+# the repair touched once more
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+global_route -start_incremental
+repair_design -slew_margin $route_slew_margin
+detailed_placement
+global_connect
+global_route -end_incremental
+detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+  -output_drc $report_dir/6_route_drc.rpt
+
 check_antennas -report_file $report_dir/6_route_antenna.rpt
 check_stage 6_route
 

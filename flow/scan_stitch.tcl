@@ -108,9 +108,10 @@ proc bisect {items size} {
 }
 
 # Drive the pins of a net through a tree of buffers, each at the centre of
-# the pins it drives, from one root buffer at the port. The buffers are
-# kept from the first placement's own rebuffering, and the nets stay open
-# to hold repair.
+# the pins it drives, from one root buffer at the port. Leaf buffers are of
+# one master and the levels above of a stronger one, for their long nets.
+# The buffers are held through the timing-driven placement, which would
+# take the tree apart.
 proc buffer_tree {net master root_master leaf_size branch_size prefix} {
   set level {}
   foreach iterm [$net getITerms] {
@@ -126,7 +127,7 @@ proc buffer_tree {net master root_master leaf_size branch_size prefix} {
     set index 0
     foreach group [bisect $level $size] {
       set name "${prefix}_${depth}_${index}"
-      set buffer [odb::dbInst_create [block] $master $name]
+      set buffer [odb::dbInst_create [block] [expr {$depth == 0 ? $master : $root_master}] $name]
       set branch [odb::dbNet_create [block] $name]
       set x [expr {([tcl::mathfunc::min {*}[lmap item $group {lindex $item 1}]] + [tcl::mathfunc::max {*}[lmap item $group {lindex $item 1}]]) / 2.0}]
       set y [expr {([tcl::mathfunc::min {*}[lmap item $group {lindex $item 2}]] + [tcl::mathfunc::max {*}[lmap item $group {lindex $item 2}]]) / 2.0}]

@@ -28,13 +28,13 @@ foreach line [split $text "\n"] {
 
 set summary [format "%s at %s: %d data pins over %d ps (worst %.1f ps), %d clock pins over %d ps (worst %.1f ps)" \
   $name $::env(REPORT_CORNER) $data $data_limit $worst_data $clock $clock_limit $worst_clock]
-set channel [open $report_dir/${name}_transitions.txt w]
+set channel [open $report_dir/${name}_transitions_$::env(REPORT_CORNER).txt w]
 puts $channel $summary
 puts $channel $text
 close $channel
 puts $summary
 if {$data > 0 || $clock > 0} {
-  puts "FAIL: transitions over the limits, listed in $report_dir/${name}_transitions.txt"
+  puts "FAIL: transitions over the limits, listed in $report_dir/${name}_transitions_$::env(REPORT_CORNER).txt"
   exit 1
 }
 puts "report_transitions: passed"

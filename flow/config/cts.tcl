@@ -11,6 +11,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 # within 55 ps of their mean arrival.
 set clock_max_skew 60
 set clock_sink_cluster 24
+set clock_build_slew 48
 
 # Trunk nets get twice the spacing on M5 and M6, which are the only layers
 # they route on. Their width stays the least one, because M5 and M6 allow

@@ -5,8 +5,10 @@ set site_name asap7sc7p5t
 
 # Cells that repairs and the tree builder may not add. The scan flops and
 # clock gates come only from the netlist and the scan swap, DFFHQx4 has no
-# scan twin, and the 1p and xp33 sizes crowd the pins.
-set dont_use_cells {*x1p*_ASAP7_75t_* *xp33_ASAP7_75t_* SDF*_ASAP7_75t_* ICG*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DFFL*_ASAP7_75t_* DHL*_ASAP7_75t_* DLL*_ASAP7_75t_*}
+# scan twin, and the 1p and xp33 sizes crowd the pins. HB1xp67, the
+# weakest delay cell, left scan enable nets at 300 ps where hold repair
+# put it in front of long wires.
+set dont_use_cells {*x1p*_ASAP7_75t_* *xp33_ASAP7_75t_* HB1xp67_ASAP7_75t_* SDF*_ASAP7_75t_* ICG*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DFFL*_ASAP7_75t_* DHL*_ASAP7_75t_* DLL*_ASAP7_75t_*}
 
 # The platform gives the grid layers no resistance, which stops the drop
 # analysis; these are the extraction rules' values in kohm per micron.

@@ -3,9 +3,9 @@
 set route_bottom_layer M2
 set route_top_layer M7
 
-# Repair on the global routes keeps 10% of each slew limit in hand for
+# Repair on the global routes keeps 20% of each slew limit in hand for
 # what detailed routing adds
-set route_slew_margin 10
+set route_slew_margin 20
 
 # Rows are filled after routing with plain fillers of every threshold
 # flavour, so that each gap takes its neighbours' implant. Decap cells put

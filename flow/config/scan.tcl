@@ -15,7 +15,7 @@ set sync_first_stage_pattern {u_\w*sync\W+first_stage}
 set scan_place_density 0.6
 
 # Scan enable tree: leaf groups of at most 24 pins, 12 buffers a branch,
-# and a strong root at the pin
+# strong buffers above the leaves and at the pin
 set scan_enable_buffer BUFx4_ASAP7_75t_L
 set scan_enable_root_buffer BUFx12f_ASAP7_75t_L
 set scan_enable_leaf_size 24
