@@ -4,7 +4,9 @@ source [file join [file dirname [info script]] report_setup.tcl]
 source $flow_dir/config/cts.tcl
 set name [load_report_design 0]
 
-# Trunk wire below M5 may only be a short stub that ends at a pin of its net
+# Trunk wire below M5 may only be a jog between two vias, or a short stub
+# that ends at a pin of its net
+set jog_limit 0.5
 set stub_limit 1.5
 set stub_reach 0.5
 
@@ -86,7 +88,8 @@ while {[gets $channel line] >= 0} {
           incr routed
           set level [string range $layer 1 end]
           if {$role eq "trunk" && ($level < 5 || $level > 6)
-              && !($level < 5 && $segment <= $stub_limit && ([near_pin $net $px $py] || [near_pin $net $x $y]))} {
+              && !($level < 5 && ($segment <= $jog_limit
+                || ($segment <= $stub_limit && ([near_pin $net $px $py] || [near_pin $net $x $y]))))} {
             lappend stubs [format "%s %s %.2f um at %.2f %.2f" $net $layer $segment \
               [expr {double($px) / $units}] [expr {double($py) / $units}]]
           }
