@@ -128,7 +128,7 @@ proc buffer_tree {net master root_master leaf_size branch_size prefix} {
     foreach group [bisect $level $size] {
       set name "${prefix}_${depth}_${index}"
       set buffer [odb::dbInst_create [block] [expr {$depth == 0 ? $master : $root_master}] $name]
-      set branch [odb::dbNet_create [block] $name]
+      set branch [odb::dbNet_create [block] "${name}_net"]
       set x [expr {([tcl::mathfunc::min {*}[lmap item $group {lindex $item 1}]] + [tcl::mathfunc::max {*}[lmap item $group {lindex $item 1}]]) / 2.0}]
       set y [expr {([tcl::mathfunc::min {*}[lmap item $group {lindex $item 2}]] + [tcl::mathfunc::max {*}[lmap item $group {lindex $item 2}]]) / 2.0}]
       $buffer setLocation [dbu $x] [dbu $y]
@@ -149,7 +149,7 @@ proc buffer_tree {net master root_master leaf_size branch_size prefix} {
   }
   # Drive the top of the tree from one strong buffer at the port's pin
   set root [odb::dbInst_create [block] $root_master "${prefix}_root"]
-  set trunk [odb::dbNet_create [block] "${prefix}_root"]
+  set trunk [odb::dbNet_create [block] "${prefix}_root_net"]
   set pin [lindex [[lindex [$net getBTerms] 0] getBPins] 0]
   set box [$pin getBBox]
   set core [[block] getCoreArea]
