@@ -14,8 +14,10 @@ SYNTH_DONT_USE   ?= DFFHQx4_ASAP7_75t_* DFFL*_ASAP7_75t_* DFFASRHQN*_ASAP7_75t_*
                     DHL*_ASAP7_75t_* DLL*_ASAP7_75t_* SDF*_ASAP7_75t_* ICG*_ASAP7_75t_* \
                     *x1p*_ASAP7_75t_* *xp33_ASAP7_75t_*
 
-# Place and route, which takes OpenROAD's commands
+# Place and route, which takes OpenROAD's commands, with the router's own
+# settings as hooks
 PNR = $(LAYPNR)
+FLOW_HOOKS := tools/hooks
 
 # Simulation
 SIM = $(POPPY) sim
