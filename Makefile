@@ -20,7 +20,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 # Result cache size for trial synthesis; empty takes the RTL's default
 RESULT_CACHE_ENTRIES ?=
 
-.PHONY: help kit kit-check synth sdc-check eqcheck bench early ci signoff clean FORCE
+.PHONY: help kit kit-check synth sdc-check eqcheck bench function early ci signoff clean FORCE
 
 help:
 	@echo "make kit                graded technology set-up in $(KIT_DIR)"
@@ -30,7 +30,8 @@ help:
 	@echo "make eqcheck            netlist against the RTL [NETLIST=file]"
 	@echo "make bench              lock, design and bench checks of sign-off"
 	@echo "make early              sign-off's early checks on the placed design"
-	@echo "make ci                 bench, flow to global placement, equivalence, early checks"
+	@echo "make function           lock, design, bench, coverage and mutants of sign-off"
+	@echo "make ci                 function checks, flow to placement, equivalence, early checks"
 	@echo "make signoff            every level from the sources to GDS, then sign-off"
 	@echo "make clean              remove $(BUILD)"
 
@@ -133,13 +134,27 @@ early: $(EARLY_INPUT)
 
 $(FLOW_DIR)/4_place.def: $(FLOW_DIR)/4_place.odb
 
-ci: bench
+# Function checks of every landing: the bench, coverage and mutants
+function:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	  --out $(BUILD)/signoff-function
+
+ci: function
 	$(MAKE) place
 	$(MAKE) eqcheck NETLIST=$(PLACED_NETLIST)
 	$(MAKE) early
 
-signoff: kit synth final
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+# Every stage from the sources, then sign-off and the project's own checks.
+# A failing stage report or own check does not stop sign-off from running;
+# the target fails at the end if anything failed.
+SIGNOFF_THREADS ?= 4
+signoff: kit synth
+	@status=0; \
+	$(MAKE) final || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$(DESIGN_TOP) || status=1; \
+	$(MAKE) scan-shift xcheck || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a stage, sign-off or an own check failed"; fi; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*
