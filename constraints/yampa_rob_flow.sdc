@@ -18,3 +18,10 @@ foreach part {clocks boundary derates ports resets crossings} {
 # spent tens of thousands of buffers on it. The shift modes time the bypass
 # at their own period at sign-off.
 set_case_analysis 0 [get_ports test_mode]
+
+# Give scan_en most of the cycle. Sign-off holds it by case analysis in
+# function and times it at 10 ns in shift, so the half-period budget of the
+# shared port file only made repair build a deep, fast scan enable tree.
+# The minimum delay stays at 0, so that hold repair still sees the shift
+# paths.
+set_input_delay {*}$core_clock -max 222 [get_ports scan_en]
