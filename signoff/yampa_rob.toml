@@ -103,3 +103,32 @@ lib = [
   "build/kit/asap7sc7p5t_SEQ_SLVT_FF_nldm_220123.lib",
   "build/kit/asap7sc7p5t_SIMPLE_SLVT_FF_nldm_211120.lib",
 ]
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata"]
+reason = "the registers use write data bits 1:0 only; the APB bus keeps its full 32-bit width for the neighbours"
+
+# Crossings between clk and pclk
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "both resets are asynchronous at their pins and reach only their two-register synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.u_csr_handshake.req", "u_apb.u_ctrl_handshake.req", "u_csr.u_csr_handshake.ack", "u_csr.u_ctrl_handshake.ack", "u_csr.core_alive"]
+reason = "four-phase request and acknowledge of the register and configuration handshakes, and the core-alive flag, each through a two-register synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_csr_handshake.req_data*", "u_apb.u_ctrl_handshake.req_data*", "u_csr.u_csr_handshake.ack_data*"]
+reason = "held while the request or acknowledge is high, and read on the far side only after the synchronized request or acknowledge"
+
+# Bump feed points on the M9 straps, as written by flow/6_finish.tcl into
+# build/flow/reports/power_sources.toml from the final grid: a 40 um
+# checkerboard of 16 um pads. Copy them again when the grid or outline changes.
+[power]
+sources.VDD = [["M9", 19.980, 28.580], ["M9", 9.180, 28.580], ["M9", 63.180, 28.580], ["M9", 52.380, 28.580], ["M9", 95.580, 28.580], ["M9", 138.780, 28.580], ["M9", 127.980, 28.580], ["M9", 181.980, 28.580], ["M9", 171.180, 28.580], ["M9", 41.580, 68.580], ["M9", 30.780, 68.580], ["M9", 73.980, 68.580], ["M9", 117.180, 68.580], ["M9", 160.380, 68.580], ["M9", 149.580, 68.580], ["M9", 19.980, 108.580], ["M9", 9.180, 108.580], ["M9", 63.180, 108.580], ["M9", 52.380, 108.580], ["M9", 95.580, 108.580], ["M9", 138.780, 108.580], ["M9", 127.980, 108.580], ["M9", 181.980, 108.580], ["M9", 171.180, 108.580]]
+sources.VSS = [["M9", 36.180, 28.580], ["M9", 79.380, 28.580], ["M9", 68.580, 28.580], ["M9", 122.580, 28.580], ["M9", 111.780, 28.580], ["M9", 154.980, 28.580], ["M9", 14.580, 68.580], ["M9", 57.780, 68.580], ["M9", 100.980, 68.580], ["M9", 90.180, 68.580], ["M9", 133.380, 68.580], ["M9", 176.580, 68.580], ["M9", 36.180, 108.580], ["M9", 79.380, 108.580], ["M9", 68.580, 108.580], ["M9", 122.580, 108.580], ["M9", 111.780, 108.580], ["M9", 154.980, 108.580]]
