@@ -88,7 +88,10 @@ report_clock_skew
 foreach failure $failures {
   puts "FAIL: $failure"
 }
-if {$failures ne {}} {
-  exit 1
+set figures {}
+dict for {clock range} $results {
+  lassign $range early late
+  lappend figures [format "%s skew %.1f ps, insertion %.1f ps" $clock [expr {$late - $early}] $late]
 }
-puts "report_clock_tree: passed"
+check_result "clock_tree $name $::env(REPORT_CORNER)" [llength $failures] \
+  "[join $figures {; }] (limits $skew_target and $insertion_target ps)"

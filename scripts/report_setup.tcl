@@ -43,6 +43,16 @@ proc load_report_design {with_timing} {
   return $name
 }
 
+# End one of the project's own checks with a single result line, which the
+# flow collects into own_checks.txt, and exit 1 when it fails
+proc check_result {check failed figure} {
+  if {$failed} {
+    puts "CHECK FAIL $check: $figure"
+    exit 1
+  }
+  puts "CHECK PASS $check: $figure"
+}
+
 proc physical_only {master} {
   return [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]
 }

@@ -35,6 +35,7 @@ close $channel
 puts $summary
 if {$data > 0 || $clock > 0} {
   puts "FAIL: transitions over the limits, listed in $report_dir/${name}_transitions_$::env(REPORT_CORNER).txt"
-  exit 1
 }
-puts "report_transitions: passed"
+check_result "transitions $name $::env(REPORT_CORNER)" [expr {$data > 0 || $clock > 0}] \
+  [format "%d data pins over %d ps (worst %.1f), %d clock pins over %d ps (worst %.1f)" \
+    $data $data_limit $worst_data $clock $clock_limit $worst_clock]

@@ -62,7 +62,5 @@ if {$cells > $cell_limit} {
   puts "FAIL: $cells placed cells, over the ceiling of $cell_limit"
   incr failures
 }
-if {$failures} {
-  exit 1
-}
-puts "report_utilization: passed"
+check_result "utilization $name" $failures [format "%d placed cells (ceiling %d), synthesized utilization %.2f %% (target %.1f %%), placed %.2f %%" \
+  $cells $cell_limit $synthesized_pct [expr {100.0 * $target_utilization}] $placed_pct]

@@ -27,8 +27,4 @@ foreach {flavour label} {L LVT R RVT SL SLVT} {
 close $channel
 
 set slvt_pct [expr {100.0 * [dict get $count SL] / $total}]
-if {$slvt_pct > 25.0} {
-  puts [format "FAIL: SLVT is %.2f %% of the cells, over 25 %%" $slvt_pct]
-  exit 1
-}
-puts [format "report_vt_share: passed, SLVT %.2f %% of %d cells" $slvt_pct $total]
+check_result "vt_share $name" [expr {$slvt_pct > 25.0}] [format "SLVT %.2f %% of %d cells (limit 25 %%)" $slvt_pct $total]
