@@ -4,8 +4,11 @@ source [file join [file dirname [info script]] report_setup.tcl]
 source $flow_dir/config/cts.tcl
 set name [load_report_design 0]
 
-# Trunk wire below M5 may only be a jog between two vias, or a short stub
-# that ends at a pin of its net
+# A trunk net is a clock net above the last buffer level. Its wire below
+# M5 is counted as pin access, and listed apart, where it is a stub of up to
+# 1.5 um with an end within 0.5 um of a pin of its net, or a jog of up to
+# 0.5 um between two vias. Every other piece of trunk wire off M5 and M6 is
+# a routed trunk segment and fails the check.
 set jog_limit 0.5
 set stub_limit 1.5
 set stub_reach 0.5
@@ -53,6 +56,7 @@ set in_nets 0
 set net ""
 set length [dict create]
 set stubs {}
+set accesses {}
 set routed 0
 while {[gets $channel line] >= 0} {
   if {[regexp {^NETS } $line]} {
@@ -84,15 +88,23 @@ while {[gets $channel line] >= 0} {
         if {$y eq "*"} { set y $py }
         set segment [expr {double(abs($x - $px) + abs($y - $py)) / $units}]
         if {$segment > 0} {
-          dict set length $role $layer [expr {[dict exists $length $role $layer] ? [dict get $length $role $layer] + $segment : $segment}]
           incr routed
           set level [string range $layer 1 end]
-          if {$role eq "trunk" && ($level < 5 || $level > 6)
-              && !($level < 5 && ($segment <= $jog_limit
-                || ($segment <= $stub_limit && ([near_pin $net $px $py] || [near_pin $net $x $y]))))} {
-            lappend stubs [format "%s %s %.2f um at %.2f %.2f" $net $layer $segment \
+          set kind $role
+          if {$role eq "trunk" && ($level < 5 || $level > 6)} {
+            set at [format "%s %s %.2f um at %.2f %.2f" $net $layer $segment \
               [expr {double($px) / $units}] [expr {double($py) / $units}]]
+            if {$level < 5 && $segment <= $stub_limit && ([near_pin $net $px $py] || [near_pin $net $x $y])} {
+              set kind access
+              lappend accesses "pin stub $at"
+            } elseif {$level < 5 && $segment <= $jog_limit} {
+              set kind access
+              lappend accesses "via jog $at"
+            } else {
+              lappend stubs $at
+            }
           }
+          dict set length $kind $layer [expr {[dict exists $length $kind $layer] ? [dict get $length $kind $layer] + $segment : $segment}]
         }
       }
       set previous [list $x $y]
@@ -105,25 +117,41 @@ if {$routed == 0} {
 }
 
 # Print the length on each layer
-set table [format "%-6s %12s %12s\n" layer "trunk (um)" "leaf (um)"]
+set table [format "%-6s %12s %12s %12s\n" layer "trunk (um)" "access (um)" "leaf (um)"]
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
-  set trunk [expr {[dict exists $length trunk $layer] ? [dict get $length trunk $layer] : 0.0}]
-  set leaf [expr {[dict exists $length leaf $layer] ? [dict get $length leaf $layer] : 0.0}]
-  append table [format "%-6s %12.1f %12.1f\n" $layer $trunk $leaf]
+  set row {}
+  foreach kind {trunk access leaf} {
+    lappend row [expr {[dict exists $length $kind $layer] ? [dict get $length $kind $layer] : 0.0}]
+  }
+  append table [format "%-6s %12.1f %12.1f %12.1f\n" $layer {*}$row]
 }
+append table "\ntrunk: routed wire of nets above the last buffer level\n"
+append table "access: trunk wire below M5 into a pin or between two vias\n"
 puts -nonewline $table
 set channel [open $report_dir/${name}_clock_wires.txt w]
 puts -nonewline $channel $table
+foreach access $accesses {
+  puts $channel "trunk pin access: $access"
+}
 foreach stub $stubs {
   puts $channel "trunk off M5 and M6: $stub"
 }
 close $channel
 
-if {[llength $stubs] > 0} {
-  foreach stub [lrange $stubs 0 9] {
-    puts "FAIL: trunk segment off M5 and M6: $stub"
-  }
-  puts "FAIL: [llength $stubs] trunk segments off M5 and M6"
-  exit 1
+foreach stub [lrange $stubs 0 9] {
+  puts "FAIL: trunk segment off M5 and M6: $stub"
 }
-puts "report_clock_wires: passed, no trunk segment below M5"
+set off 0.0
+foreach layer {M1 M2 M3 M4 M7 M8 M9} {
+  if {[dict exists $length trunk $layer]} {
+    set off [expr {$off + [dict get $length trunk $layer]}]
+  }
+}
+set access_total 0.0
+foreach layer {M1 M2 M3 M4} {
+  if {[dict exists $length access $layer]} {
+    set access_total [expr {$access_total + [dict get $length access $layer]}]
+  }
+}
+check_result "clock_wires $name" [llength $stubs] [format "%d trunk segments off M5 and M6 (%.1f um), %d pin access pieces (%.1f um) listed apart" \
+  [llength $stubs] $off [llength $accesses] $access_total]
