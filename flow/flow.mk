@@ -52,6 +52,8 @@ route_inputs     = flow/6_route.tcl flow/config/route.tcl $(wildcard $(FLOW_HOOK
                    $(FLOW_DIR)/5_cts.hash
 final_inputs     = flow/6_finish.tcl flow/config/route.tcl flow/config/power.tcl \
                    $(FLOW_DIR)/6_route.hash
+eco_inputs       = flow/7_eco.tcl flow/config/eco.tcl flow/config/route.tcl \
+                   $(wildcard $(FLOW_HOOKS)/*.tcl) $(FLOW_DIR)/6_final.hash
 
 # Write a hash file only when its content changes, so that make follows
 # content and not dates.
@@ -72,7 +74,7 @@ define run_stage
 	if [ $$status -ne 0 ]; then tail -30 $(FLOW_DIR)/logs/$(1).log; exit $$status; fi
 endef
 
-.PHONY: FORCE floorplan power scan place cts route final flow-picture check-floorplan flow-clean
+.PHONY: FORCE floorplan power scan place cts route eco final flow-picture check-floorplan flow-clean
 
 $(FLOW_DIR)/1_floorplan.hash: $(floorplan_inputs) FORCE ; $(content_hash)
 $(FLOW_DIR)/2_power.hash: $(power_inputs) FORCE ; $(content_hash)
@@ -81,6 +83,7 @@ $(FLOW_DIR)/4_place.hash: $(place_inputs) FORCE ; $(content_hash)
 $(FLOW_DIR)/5_cts.hash: $(cts_inputs) FORCE ; $(content_hash)
 $(FLOW_DIR)/6_route.hash: $(route_inputs) FORCE ; $(content_hash)
 $(FLOW_DIR)/6_final.hash: $(final_inputs) FORCE ; $(content_hash)
+$(FLOW_DIR)/7_eco.hash: $(eco_inputs) FORCE ; $(content_hash)
 
 $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/1_floorplan.hash ; $(call run_stage,1_floorplan)
 $(FLOW_DIR)/2_power.odb: $(FLOW_DIR)/2_power.hash | $(FLOW_DIR)/1_floorplan.odb
@@ -95,15 +98,17 @@ $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/6_route.hash | $(FLOW_DIR)/5_cts.odb
 	$(call run_stage,6_route)
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.hash | $(FLOW_DIR)/6_route.odb
 	$(call run_stage,6_finish)
+$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_eco.hash | $(FLOW_DIR)/6_final.odb
+	$(call run_stage,7_eco)
 
 # Merge the cells' layout into the final DEF. The register file macros have
 # no layout of their own and stay empty.
 EMPTY_CELLS ?= ^fakeregfile_
-$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/merge_gds.py
-	@echo "merge 6_final.gds"
-	@DESIGN_TOP=$(DESIGN_TOP) EMPTY_CELLS='$(EMPTY_CELLS)' MERGE_DEF=$(FLOW_DIR)/6_final.def \
-	  MERGE_GDS=$(FLOW_DIR)/6_final.gds $(KLAYOUT) -zz -r flow/merge_gds.py \
-	  > $(FLOW_DIR)/logs/6_merge.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/6_merge.log; exit 1; }
+$(FLOW_DIR)/7_eco.gds: $(FLOW_DIR)/7_eco.odb flow/merge_gds.py
+	@echo "merge 7_eco.gds"
+	@DESIGN_TOP=$(DESIGN_TOP) EMPTY_CELLS='$(EMPTY_CELLS)' MERGE_DEF=$(FLOW_DIR)/7_eco.def \
+	  MERGE_GDS=$(FLOW_DIR)/7_eco.gds $(KLAYOUT) -zz -r flow/merge_gds.py \
+	  > $(FLOW_DIR)/logs/7_merge.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/7_merge.log; exit 1; }
 
 # Stage targets
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -112,14 +117,20 @@ scan: $(FLOW_DIR)/3_scan.odb
 place: $(FLOW_DIR)/4_place.odb check-floorplan flow-place-reports
 cts: $(FLOW_DIR)/5_cts.odb flow-cts-reports
 route: $(FLOW_DIR)/6_route.odb
-final: $(FLOW_DIR)/6_final.gds flow-final-reports flow-picture
+eco: $(FLOW_DIR)/7_eco.odb
+final: $(FLOW_DIR)/7_eco.gds flow-own-checks
 
 # Reports and checks of the project's own, on a stage's database. After
 # placement they only inform, and the floorplan check alone stops the CI
-# flow; after routing every one of them must pass.
+# flow. On the final layout every check runs and writes one line to
+# own_checks.txt, and the final target fails after the pictures are drawn
+# if any line is a FAIL.
 stage_script = STAGE_DB=$(FLOW_DIR)/$(1).odb $(2) $(PNR) -exit scripts/$(3).tcl
+OWN_CHECKS   = $(FLOW_DIR)/reports/own_checks.txt
+own_check    = scripts/own_check.sh $(OWN_CHECKS) "$(3) $(strip $(2))" \
+               env STAGE_DB=$(FLOW_DIR)/$(1).odb $(2) $(PNR) -exit scripts/$(3).tcl
 
-.PHONY: flow-place-reports flow-cts-reports flow-final-reports flow-script
+.PHONY: flow-place-reports flow-cts-reports flow-final-reports flow-own-checks flow-script
 flow-place-reports: $(FLOW_DIR)/4_place.odb
 	-@$(call stage_script,4_place,REPORT_SDC=$(AGED_SDC) REPORT_CORNER=slow,report_timing)
 	-@$(call stage_script,4_place,REPORT_SDC=$(AGED_SDC) REPORT_CORNER=fast,report_timing)
@@ -131,16 +142,25 @@ flow-cts-reports: $(FLOW_DIR)/5_cts.odb
 	-@$(call stage_script,5_cts,REPORT_CORNER=fast,report_clock_tree)
 	-@$(call stage_script,5_cts,REPORT_CORNER=slow,report_transitions)
 
-flow-final-reports: $(FLOW_DIR)/6_final.odb
-	@$(call stage_script,6_final,REPORT_SDC=$(AGED_SDC) REPORT_CORNER=slow,report_timing)
-	@$(call stage_script,6_final,REPORT_SDC=$(AGED_SDC) REPORT_CORNER=fast,report_timing)
-	@$(call stage_script,6_final,,report_utilization)
-	@$(call stage_script,6_final,,report_vt_share)
-	@$(call stage_script,6_final,REPORT_CORNER=slow,report_clock_tree)
-	@$(call stage_script,6_final,REPORT_CORNER=fast,report_clock_tree)
-	@STAGE_DEF=$(FLOW_DIR)/6_final.def $(PNR) -exit scripts/report_clock_wires.tcl
-	@$(call stage_script,6_final,REPORT_CORNER=slow,report_transitions)
-	@$(call stage_script,6_final,REPORT_CORNER=fast,report_transitions)
+flow-final-reports: $(FLOW_DIR)/7_eco.odb
+	@mkdir -p $(FLOW_DIR)/reports
+	@rm -f $(OWN_CHECKS)
+	@$(call own_check,7_eco,REPORT_SDC=$(AGED_SDC) REPORT_CORNER=slow,report_timing)
+	@$(call own_check,7_eco,REPORT_SDC=$(AGED_SDC) REPORT_CORNER=fast,report_timing)
+	@$(call own_check,7_eco,,report_utilization)
+	@$(call own_check,7_eco,,report_vt_share)
+	@$(call own_check,7_eco,REPORT_CORNER=slow,report_clock_tree)
+	@$(call own_check,7_eco,REPORT_CORNER=fast,report_clock_tree)
+	@$(call own_check,7_eco,STAGE_DB= STAGE_DEF=$(FLOW_DIR)/7_eco.def,report_clock_wires)
+	@$(call own_check,7_eco,REPORT_CORNER=slow,report_transitions)
+	@$(call own_check,7_eco,REPORT_CORNER=fast,report_transitions)
+
+# Judge the own checks last, after the reports and pictures
+flow-own-checks: flow-final-reports flow-picture
+	@test -s $(OWN_CHECKS) || { echo "no own check results in $(OWN_CHECKS)"; exit 1; }
+	@echo "own checks:"; cat $(OWN_CHECKS)
+	@failed=$$(grep -c '^FAIL' $(OWN_CHECKS)); \
+	if [ $$failed -ne 0 ]; then echo "$$failed own checks failed"; exit 1; fi
 
 # Floorplan and scan targets, held on the placed DEF
 CHECK_DEF ?= $(FLOW_DIR)/4_place.def
@@ -158,8 +178,8 @@ picture = mkdir -p $(FLOW_DIR)/reports && QT_QPA_PLATFORM=offscreen PICTURE_DEF=
 
 $(FLOW_DIR)/reports/placement.png: $(FLOW_DIR)/4_place.odb flow/picture.tcl
 	@$(call picture,$(FLOW_DIR)/4_place.def,$@)
-$(FLOW_DIR)/reports/layout.png: $(FLOW_DIR)/6_final.odb flow/picture.tcl
-	@$(call picture,$(FLOW_DIR)/6_final.def,$@)
+$(FLOW_DIR)/reports/layout.png: $(FLOW_DIR)/7_eco.odb flow/picture.tcl
+	@$(call picture,$(FLOW_DIR)/7_eco.def,$@)
 
 flow-picture: $(FLOW_DIR)/reports/placement.png $(FLOW_DIR)/reports/layout.png
 

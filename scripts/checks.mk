@@ -1,6 +1,6 @@
 # Scan shift and four-state checks
 
-NETLIST_FINAL ?= build/flow/6_final.v
+NETLIST_FINAL ?= build/flow/7_eco.v
 SCAN_CHAINS   ?= build/flow/scan_chains.txt
 CHECKS_DIR    ?= $(BUILD)/checks
 CHECK_THREADS ?= 4

@@ -1,0 +1,270 @@
+# Timing and slew ECO
+
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/config/place.tcl
+source $flow_dir/config/cts.tcl
+source $flow_dir/config/route.tcl
+source $flow_dir/config/eco.tcl
+load_stage 6_final 1
+set_layers
+
+# Hold the trunk nets to their layers
+set clock_trunk_nets {}
+dict for {net role} [clock_nets $clock_ports] {
+  if {$role eq "trunk"} {
+    lappend clock_trunk_nets [$net getName]
+  }
+}
+run_hook route_layers
+
+# Note each cell's master and place, and each net's pins
+proc cell_state {inst} {
+  set location [$inst getLocation]
+  return [list [[$inst getMaster] getName] {*}$location [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+proc timing_summary {label} {
+  tee -variable setup -quiet {report_worst_slack -max -digits 1}
+  tee -variable total -quiet {report_tns -max -digits 1}
+  tee -variable hold -quiet {report_worst_slack -min -digits 1}
+  puts "$label: setup [string trim $setup], [string trim $total], hold [string trim $hold]"
+}
+
+remove_fillers
+set cells_before [dict create]
+foreach inst [[block] getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+set nets_before [dict create]
+foreach net [[block] getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
+}
+puts "ECO start: [dict size $cells_before] cells, [dict size $nets_before] nets"
+
+# Time the routed wires
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+global_route -start_incremental
+set_max_transition $eco_data_slew [current_design]
+set_max_transition -clock_path $eco_clock_slew [all_clocks]
+timing_summary "routed, flow constraints"
+
+# Size up the drivers of clock nets whose sinks miss the clock limit
+set clock_target [expr {$eco_clock_slew * (100 - $eco_slew_margin) / 100.0}]
+set clock_drivers [dict create]
+tee -variable slews -quiet {report_check_types -max_slew -violators -digits 1}
+foreach line [split $slews "\n"] {
+  if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+} $line -> pin limit slew]
+      && $limit <= $eco_clock_slew && $slew > $clock_target} {
+    set net [get_nets -of_objects [get_pins $pin]]
+    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    if {$driver ne ""} {
+      dict set clock_drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+}
+foreach name [dict keys $clock_drivers] {
+  set master [get_property [get_cells $name] ref_name]
+  set step [lsearch -exact $eco_clock_ladder $master]
+  if {$step < 0 || $step == [llength $eco_clock_ladder] - 1} {
+    puts "clock driver $name, a $master, has no larger size on the ladder"
+    continue
+  }
+  set larger [lindex $eco_clock_ladder [expr {$step + 1}]]
+  replace_cell $name $larger
+  puts "clock driver $name: $master to $larger"
+}
+
+# Repair slews and loads on the data nets
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+timing_summary "after repair_design"
+
+# Repair hold at the fast corner, fresh and aged. The flow's constraints
+# go first, because they leave scan_en free and no later file does.
+set ::env(TIMING_ROLE) fast
+read_constraints 1
+repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again
+foreach sdc [concat $::env(FRESH_SDCS) $::env(AGED_SDC)] {
+  read_constraints 1 $sdc
+  repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again
+  timing_summary "hold under [file tail $sdc], fast role"
+}
+
+# Repair setup at the slow aged corner
+set ::env(TIMING_ROLE) slow
+read_constraints 1 $::env(AGED_SDC)
+set_max_transition $eco_data_slew [current_design]
+set_max_transition -clock_path $eco_clock_slew [all_clocks]
+repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_placing_again
+timing_summary "setup under [file tail $::env(AGED_SDC)], slow role"
+
+# Check hold again under the aged constraints at the fast role
+set ::env(TIMING_ROLE) fast
+read_constraints 1 $::env(AGED_SDC)
+repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again
+timing_summary "hold under [file tail $::env(AGED_SDC)], fast role"
+
+# Repair the slews of the nets that hold buffers lengthened
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+
+# Sort the cells into unchanged and new or resized
+set changed {}
+set locked {}
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+set removed 0
+dict for {name state} $cells_before {
+  if {[[block] findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+puts "ECO cells: [llength $changed] new or changed, $removed removed, [llength $locked] locked"
+
+# Legalize only the new and resized cells, then free the others again
+foreach inst $changed {
+  if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "FIXED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose -report_file_name $report_dir/7_eco_placement.rpt
+global_connect
+
+# Take the wires off every net whose pins changed or moved
+set moved [dict create]
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
+    dict set moved $name 1
+  }
+}
+set touched 0
+foreach net [[block] getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set redo [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+  if {!$redo} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $moved [[$iterm getInst] getName]]} {
+        set redo 1
+        break
+      }
+    }
+  }
+  if {$redo && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr touched
+  }
+}
+puts "ECO nets: $touched wires taken off for routing again"
+
+# Route the touched nets again
+global_route -end_incremental
+proc route_eco {} {
+  file delete -force $::report_dir/7_eco_drc.rpt
+  if {[catch {detailed_route -bottom_routing_layer $::route_bottom_layer -top_routing_layer $::route_top_layer \
+      -output_drc $::report_dir/7_eco_drc.rpt} message]} {
+    puts "ECO route stopped: $message"
+    set ::route_error $message
+  } else {
+    set ::route_error ""
+  }
+}
+proc violation_nets {} {
+  set nets {}
+  if {![file exists $::report_dir/7_eco_drc.rpt]} {
+    return $nets
+  }
+  set channel [open $::report_dir/7_eco_drc.rpt r]
+  foreach name [regexp -all -inline {net:\S+} [read $channel]] {
+    lappend nets [string range $name 4 end]
+  }
+  close $channel
+  return [lsort -unique $nets]
+}
+# Count the violations in the router's report. A stop counts as one, and so
+# does a report in a form that shows no violation type.
+proc violation_count {} {
+  if {$::route_error ne ""} {
+    return [expr {max(1, [llength [violation_nets]])}]
+  }
+  if {![file exists $::report_dir/7_eco_drc.rpt]} {
+    return 0
+  }
+  set channel [open $::report_dir/7_eco_drc.rpt r]
+  set text [read $channel]
+  close $channel
+  set count [llength [regexp -all -inline -nocase {violation type} $text]]
+  if {$count == 0 && [string trim $text] ne ""} {
+    set count 1
+  }
+  return $count
+}
+route_eco
+
+# Route the nets of any violation once more from their guides. A pin
+# without an access point (DRT-1231) can stop the router on nets that the
+# ECO never touched, and taking their wires off too clears it.
+for {set round 0} {$round < $eco_route_retries && [violation_count] > 0} {incr round} {
+  set redo [violation_nets]
+  puts "ECO route: [violation_count] violations, routing [llength $redo] nets again"
+  foreach name $redo {
+    set net [[block] findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  route_eco
+}
+set violations [violation_count]
+puts "ECO route: $violations violations"
+if {$violations > 0} {
+  error "7_eco: $violations routing violations left, listed in $report_dir/7_eco_drc.rpt"
+}
+check_antennas -report_file $report_dir/7_eco_antenna.rpt
+
+# Time the new routes
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+timing_summary "routed ECO, [file tail $::env(AGED_SDC)], fast role"
+set ::env(TIMING_ROLE) slow
+read_constraints 1 $::env(AGED_SDC)
+timing_summary "routed ECO, [file tail $::env(AGED_SDC)], slow role"
+read_constraints 1
+
+# Fill the rows again
+filler_placement $fill_cells
+global_connect
+check_stage 7_eco
+
+report_into $report_dir/7_eco.rpt {
+  report_design_area
+  report_clock_skew
+  {report_worst_slack -max}
+  {report_tns -max}
+  {report_worst_slack -min}
+}
+save_stage 7_eco
