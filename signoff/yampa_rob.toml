@@ -5,8 +5,8 @@ patience = 3
 
 [files]
 synth = "build/synth/yampa_rob.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+def = "build/flow/7_eco.def"
+gds = "build/flow/7_eco.gds"
 
 # Modes
 [[mode]]
