@@ -148,10 +148,11 @@ ci: function
 # A failing stage report or own check does not stop sign-off from running;
 # the target fails at the end if anything failed.
 SIGNOFF_THREADS ?= 4
+SIGNOFF_ARGS    ?=
 signoff: kit synth
 	@status=0; \
 	$(MAKE) final || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$(DESIGN_TOP) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(DESIGN_TOP) || status=1; \
 	$(MAKE) scan-shift xcheck || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a stage, sign-off or an own check failed"; fi; \
 	exit $$status
