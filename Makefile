@@ -126,16 +126,16 @@ SIGNOFF_CONFIG ?= signoff/$(DESIGN_TOP).toml
 EARLY_INPUT    ?= $(FLOW_DIR)/4_place.def
 PLACED_NETLIST ?= $(FLOW_DIR)/4_place.v
 
-bench:
+bench: | $(KIT_STAMP)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench
 
-early: $(EARLY_INPUT)
+early: $(EARLY_INPUT) | $(KIT_STAMP)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(EARLY_INPUT) --out $(BUILD)/signoff-early
 
 $(FLOW_DIR)/4_place.def: $(FLOW_DIR)/4_place.odb
 
 # Function checks of every landing: the bench, coverage and mutants
-function:
+function: | $(KIT_STAMP)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD)/signoff-function
 
