@@ -25,8 +25,9 @@ margins were derived.
      - high
      - D1 invalidates every line whose tag falls in the group being
        allocated, and a writeback to a free entry is never inserted.
-     - testbench case reusing a tag after a full wrap with no writeback in
-       between, and one with writebacks after a flush
+     - bench run ``+test=wrap``: a tag reused after a full wrap with no
+       writeback in between, and late writebacks after a flush into groups
+       that are reused at once
    * - R2
      - A bank-conflict hold loses the first read of a bank. A group in D2
        needs entries 8 and 12 of bank 0, entry 8's data appears while D3 is
@@ -36,8 +37,9 @@ margins were derived.
      - high
      - Each operand has a 64-bit capture register that takes its bank or
        queue data in the cycle after its read.
-     - random and directed conflicts of two, three and four reads on one
-       bank, from macros and from queues, every value checked
+     - bench runs ``+test=hold`` and ``+test=random``: two, three, four and
+       eight reads on one bank, from macros and from queues, with exact
+       timing and every value checked
    * - R3
      - A hold re-runs rename, or the stall enters the alias loop. With
        r5 = r5 + r6 in slot 0 held in D1, a repeated lookup makes slot 0 wait
@@ -47,9 +49,10 @@ margins were derived.
      - high
      - D1 always finishes into a one-group rename buffer, and D0 and D1 stop
        one cycle later from a registered hold.
-     - directed case of self-dependent and same-register slots behind a
-       conflict, and the alias loop's worst path at the slow aged corner in
-       the trial placement
+     - bench run ``+test=hold`` (self-dependent and same-register slots
+       behind two-, three- and four-read holds); sign-off timing of the
+       routed layout, where no alias-table path is among the failing ones
+       (run 05)
    * - R4
      - Invalid slots never become done, so retirement stops. A group with
        slot valid 0011 leaves entries 30 and 31 without a writeback for
@@ -58,8 +61,8 @@ margins were derived.
      - Allocation makes invalid slots done with code 0 and keeps a slot-valid
        bit per entry, and retirement passes them with ``ret_valid`` low and
        no ARF write.
-     - random slot-valid masks in every testbench run, including groups with
-       no valid slot
+     - random slot-valid masks in every bench run, including groups with no
+       valid slot, checked at the end of each run
    * - R5
      - Writebacks dropped after a flush never return their credit. After
        eight such writebacks a bank has no credits and the head group never
@@ -67,8 +70,8 @@ margins were derived.
      - high
      - Every accepted writeback takes a queue slot, a discarded one drains
        without writing, and every drain returns a credit.
-     - repeated flushes with writebacks in flight for each bank, with the
-       testbench holding the credit count to the queue state
+     - bench runs ``+test=flush`` (two seeds, about 35 flushes each), with
+       the bench holding every credit to the queue state
    * - R6
      - Flush safety rests on a hold count set over APB. A discarded load
        returns 200 cycles after ``ret_flush``, after its entry was allocated
@@ -77,8 +80,8 @@ margins were derived.
      - high
      - The interface bounds a discarded operation's writeback to
        ``FLUSH_WB_BOUND`` (16) cycles after ``ret_flush``, a design constant.
-     - testbench assertion of the bound on the writeback driver, and flush
-       cases with writebacks at the last allowed cycle
+     - assertion of the bound in the bench's writeback driver, and
+       writebacks at exactly ``F+16`` in ``+test=flush`` and ``+test=wrap``
    * - R7
      - A 10 um channel between macro rows holds 450 to 650 um2 of cells
        against about 2,000 um2 needed for status, cache and arbitration, and
@@ -87,15 +90,17 @@ margins were derived.
      - high
      - Two stacked columns of four value macros with a logic band between
        them, and M6 straps kept off the macros.
-     - trial placement's congestion map and utilization by region, and the
-       floorplan check in CI
+     - placement congestion report of runs 02 and 04 (crowded over column A,
+       no overflow; routing ends with no violation), and the floorplan check
+       in CI
    * - R8
      - The timing budget left out skew and clock OCV. 1,111 ps less 33 ps
        uncertainty, 80 ps skew, 38 ps clock OCV and 124 ps flop overhead,
        divided by 1.1025, leaves about 760 ps, not 900 ps.
      - medium
      - The plan's budget is 760 ps of logic and wire.
-     - placed timing at the slow aged corner within 55 ps before routing
+     - placed timing at the slow aged corner, +30 ps before routing (run
+       02)
    * - R9
      - 175 x 125 um holds the synthesized cells and macros at 46%, and hold
        buffers on the macro inputs, flop hold buffers and tree and slew
@@ -103,42 +108,48 @@ margins were derived.
      - medium
      - 47% is defined on the synthesized scan netlist and macros, and the
        placed figure is reported beside it.
-     - utilization script at the trial placement and the final layout
+     - utilization report: 46.9% synthesized, 63.5% placed (run 05); the
+       placed figure is far over the plan because the netlist is larger
+       (R13)
    * - R10
      - About 80 fine-grained gates with mixed gate depths break the 80 ps
        skew target. A hand-built trunk with 72 gates on this kit gave 84 ps
        of skew against 25 ps for the stock tree.
      - medium
-     - About 20 coarse gates, every leaf behind the same number of gate
-       stages, and the tree builder balancing below the trunk taps.
-     - skew and insertion-delay script on the first clock tree
+     - 17 coarse gates, each gated register behind exactly one gate; the
+       tree builder balances gated and free branches (3,940 register clock
+       pins are ungated).
+     - clock tree report: 42 ps of skew and 281 ps of insertion at the slow
+       corner (run 05)
    * - R11
      - The M6 count named only the writebacks (308) and the retirement data
        (256). Column A also carries its own write ports (284), both columns'
        read addresses, and the cache, queue-forwarding and D3 wakeup values
        to the west band, about 2,100 nets against 1,843 tracks.
      - high
-     - The band merges cache, queue and writeback snoop into one registered
-       64-bit value per operand, so about 1,310 nets cross column A, 74% of
-       the free tracks.
-     - trial placement's congestion map over column A, and the operand
-       value checks of the random testbench runs
+     - A queue-held value is read through its bank's single read slot, so
+       the queues send one 64-bit value a bank west instead of eight
+       forwarded values; the writeback values cross once, shared by the
+       snoop and the cache.
+     - congestion report over column A and a routed layout with no router
+       violation (runs 04 and 05)
    * - R12
      - With M6 straps kept off the macros, the M5 straps over a column reach
        the mesh only at its ends. Four macros draw 19 mA through 118 um of
        M5, a drop of about 270 mV against the 18.9 mV limit, and still
        about 17 mV if fed only in the macro gaps.
      - high
-     - M8 straps cross each column at 10 um or less for each rail, with via
-       stacks to every M5 strap, which gives about 2 mV and costs about 70
-       M6 tracks.
-     - static IR-drop map at sign-off, with the macros at 3 mW each
+     - The M5 straps over each macro are widened and climb straight to the
+       M8 mesh at a 10.8 um pitch.
+     - sign-off's static drop with the workload's power and 3 mW a macro:
+       not met, worst at the macro columns (pending list, run 05)
    * - R13
      - The plan counted 49,000 cells in the synthesized netlist, but the
        target is 49,000 placed cells. Repair adds 5,000 to 9,000, so the
        placed count is 54,000 to 58,000, and the cache range can remove only
        about 3,000.
      - medium
-     - The synthesized scan netlist is planned at about 42,000 cells, and
-       the cache size is chosen on the predicted placed count.
-     - cell counts of the first synthesis and the trial placement
+     - The synthesized scan netlist was planned at about 42,000 cells, and
+       the cache size chosen on the placed count. Synthesis gave 81,804 cells
+       at the smallest cache, so the target is not met.
+     - cell counts of runs 01 to 05 (pending list)

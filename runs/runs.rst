@@ -1,0 +1,73 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner
+with aging unless it says otherwise, from the flow's own extraction before
+sign-off. Each run has its record beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells (synthesized / placed)
+     - note
+   * - 01
+     - synthesis
+     - -194 (estimate)
+     - -96,972
+     -
+     -
+     -
+     - 95,618 / -
+     - queue forwarding cut to one lookup a queue
+   * - 02
+     - placement
+     - -154, then +30
+     - -201,721, then 0
+     - -13
+     - congested over column A, no overflow
+     -
+     - 80,002 / 119,537
+     - test_mode held low in the flow constraints
+   * - 03
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 81,804 at 4 lines
+     - cache set to four lines
+   * - 04
+     - GDS
+     - -55.2
+     - -362
+     - +5.2 (fast)
+     - 0
+     - 0 router violations
+     - 81,804 / 130,419
+     - first full layout of the frozen RTL
+   * - 05
+     - GDS, ECO, full sign-off
+     - -3.9 (sign-off)
+     - -3.9
+     - met
+     - 0
+     - 0 markers judged, DRC and LVS pass
+     - 81,804 / 129,928
+     - SIGNOFF OPEN on IR drop, one setup endpoint and 17 slews
+   * - 06
+     - ECO trial, slack and electrical only
+     - -27.1 (sign-off)
+     - -353
+     - 7.4
+     - 0
+     - 0 router violations
+     - 81,804 / -
+     - larger ECO margins made it worse; not adopted
