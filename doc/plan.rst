@@ -92,6 +92,11 @@ placed figure to about 50 to 55%, and that figure is always reported beside
 the 47%. The first synthesis corrects the cell area, and the outline is fixed
 at RTL freeze, after the result cache size below is chosen.
 
+At RTL freeze (commit 35b362f) the synthesized scan netlist held 81,804 cells
+and 9,876 um2, so the same rule gives a core of 189.2 x 135.0 um (25,544 um2)
+and a die of 191.4 x 137.2 um. Run 05 placed 129,928 cells, 63.5% of the core.
+The estimate above was far too low, and the pending list carries the miss.
+
 Floorplan
 ---------
 
