@@ -49,5 +49,12 @@ grid feeds each macro through the M5 straps over it, which climb to M8 at
 10.8 um pitch; that path is the next fix.
 
 The project's own checks on 7_eco: timing, SLVT share (5.5 %), clock skew
-and insertion, and fast transitions pass. The placed cell count, 910 um of
-clock trunk off M5 and M6 (769 um on M7) and two slow transitions fail.
+and insertion, and fast transitions pass, and so do the scan shift simulation (16 chains,
+10,541 registers) and the four-state reset check on the 7_eco netlist. The
+placed cell count, 910 um of clock trunk off M5 and M6 (769 um on M7) and
+two slow transitions fail.
+
+The run ended in SIGNOFF FAIL, because the pending list was written after it
+started. Its figures are in ``runs/signoff.csv``: 109 mW of power on the
+bench workload (72 mW in the macros), 29 ps of clock skew and 258 ps of
+latency, hold slack +7.4 ps at the fast corner.

@@ -58,6 +58,7 @@ estimates.
 | result cache | 4 to 16 lines | 4 lines, the size rule's choice | yes |
 | bench, coverage, mutants | pass, 90 % lines and branches | pass; 93 % of the general and 90 % of the control mutants caught | yes |
 | gate simulation, equivalence, crossings | pass | pass | yes |
+| scan shift, four-state reset check | every chain; no unknown control output | 16 chains, 10,541 registers; pass | yes |
 | power | no limit | 109 mW on the bench workload, 72 mW of it in the macros | - |
 
 Using the repository
