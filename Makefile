@@ -20,14 +20,14 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 # Result cache size for trial synthesis; empty takes the RTL's default
 RESULT_CACHE_ENTRIES ?=
 
-.PHONY: help kit kit-check synth sdc-check eqcheck bench function early ci signoff clean FORCE
+.PHONY: help kit kit-check synth sdc-check equiv bench function early ci signoff clean FORCE
 
 help:
 	@echo "make kit                graded technology set-up in $(KIT_DIR)"
 	@echo "make kit-check          hold $(KIT_DIR) to the kit and the grade"
 	@echo "make synth              synthesis into $(SYNTH_DIR) [RESULT_CACHE_ENTRIES=n]"
 	@echo "make sdc-check          every mode's constraints at both corners [NETLIST=file SDC_BUILT='0 1']"
-	@echo "make eqcheck            netlist against the RTL [NETLIST=file]"
+	@echo "make equiv              netlist against the RTL [NETLIST=file]"
 	@echo "make bench              lock, design and bench checks of sign-off"
 	@echo "make early              sign-off's early checks on the placed design"
 	@echo "make function           lock, design, bench, coverage and mutants of sign-off"
@@ -114,9 +114,9 @@ $(SDC_DIR)/%.log:
 	  grep "^SDC \|check_setup\|clock_tree_built" $@.part; mv $@.part $@; exit $$status
 
 # Equivalence of a netlist to the RTL, guided by the synthesis stages
-EQUIV_DIR  ?= $(BUILD)/eqcheck
+EQUIV_DIR  ?= $(BUILD)/equiv
 
-eqcheck: $(SYNTH_NETLIST)
+equiv: $(SYNTH_NETLIST)
 	DESIGN_TOP=$(DESIGN_TOP) RTL_FILES="$(RTL_FILES)" RESULT_CACHE_ENTRIES="$(RESULT_CACHE_ENTRIES)" \
 	  EQUIV_LIBS="$(SYNTH_LIBS)" EQUIV_HINTS=$(SYNTH_DIR)/stages \
 	  EQUIV_THREADS=$(THREADS) $(EQUIV) $(NETLIST) $(EQUIV_DIR)
@@ -141,7 +141,7 @@ function: | $(KIT_STAMP)
 
 ci: function
 	$(MAKE) place
-	$(MAKE) eqcheck NETLIST=$(PLACED_NETLIST)
+	$(MAKE) equiv NETLIST=$(PLACED_NETLIST)
 	$(MAKE) early
 
 # Every stage from the sources, then sign-off and the project's own checks.
