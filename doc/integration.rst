@@ -78,8 +78,8 @@ load-store unit keep these rules.
   cycle and never earlier than three cycles after the writeback. A reset of
   the core domain restores all eight credits a bank, so your counters must
   reset with ``rst_n``.
-- ``fill_out`` equals ``fill_in`` exactly one cycle later, with the data bits
-  held while the fill valid bit (``fill_in[256]``) is low.
+- ``fill_out`` equals ``fill_in`` exactly one cycle later, all 288 bits. The
+  block registers the data every cycle and gives no bit of the bus a meaning.
 
 Port budgets
 ------------

@@ -192,8 +192,8 @@ Ports
      - in
      - 288
      - south
-     - L2 fill bus: data in ``[255:0]``, valid in ``[256]``, tag and
-       control in ``[287:257]``
+     - L2 fill bus: data in ``[255:0]``, tag and control in
+       ``[287:256]``
    * - ``fill_out``
      - out
      - 288
@@ -447,11 +447,10 @@ flush gets the ROB group that follows the flushing operation's group.
 Fill bus
 --------
 
-``fill_out[287:256]`` in cycle ``n+1`` equals ``fill_in[287:256]`` in cycle
-``n``. ``fill_out[255:0]`` in cycle ``n+1`` equals ``fill_in[255:0]`` in cycle
-``n`` when ``fill_in[256]`` was high in cycle ``n``, and keeps its value
-otherwise. A reset of the core domain clears ``fill_out[287:256]`` and leaves
-the data bits.
+``fill_out`` in cycle ``n+1`` equals ``fill_in`` in cycle ``n``, all 288
+bits, whatever the tag and control bits hold. The block gives no bit a meaning.
+A reset of the core domain clears ``fill_out[287:256]``. The data bits follow
+``fill_in`` during reset too.
 
 Registers
 ---------

@@ -284,8 +284,7 @@ gate stages to every leaf           1
 The sinks are about 10,000 flops and the 18 clock pins of the nine macros.
 The macro clock pins hang on the register tree, next to their own port
 registers, so that the macros are not clocked early. Gating is coarse (ARF
-write ports, queue and cache entry groups, the 256 fill data registers under
-the fill valid bit), and ungated groups pass through an enabled gate of the
+write ports, queue and cache entry groups), and ungated groups pass through an enabled gate of the
 same cell, so every leaf sits behind the same depth. With about 25 sinks a
 leaf buffer at 60 ps, the tree has about 400 leaf buffers and three or four
 trunk levels, which fits the 350 ps target.

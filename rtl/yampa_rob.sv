@@ -531,7 +531,6 @@ module yampa_rob
   yampa_rob_fill u_fill (
     .clk      (clk),
     .rst      (rst),
-    .scan_en  (scan_en),
     .fill_in  (fill_in),
     .fill_out (fill_out)
   );

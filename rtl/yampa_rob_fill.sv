@@ -4,14 +4,12 @@ module yampa_rob_fill
 (
   input  logic                clk,
   input  logic                rst,
-  input  logic                scan_en,
   input  logic [FILL_W-1:0]   fill_in,
   output logic [FILL_W-1:0]   fill_out
 );
 
   logic [FILL_W-1:FILL_DATA_W] control;
   logic [FILL_DATA_W-1:0]      data;
-  logic                        data_clk;
 
   // Tag and control follow every cycle
   always_ff @(posedge clk) begin
@@ -23,15 +21,8 @@ module yampa_rob_fill
     end
   end
 
-  // Data loads only under the fill valid bit
-  yampa_rob_clock_gate u_data_gate (
-    .clk       (clk),
-    .enable    (fill_in[FILL_DATA_W]),
-    .scan_en   (scan_en),
-    .gated_clk (data_clk)
-  );
-
-  always_ff @(posedge data_clk) begin
+  // Data follows every cycle, with no reset
+  always_ff @(posedge clk) begin
     data <= fill_in[FILL_DATA_W-1:0];
   end
 
