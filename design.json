@@ -62,12 +62,13 @@
       "+test=random +seed=2",
       "+test=flush +seed=1",
       "+test=flush +seed=2",
-      "+test=wrap +seed=1",
-      "+test=hold +seed=1",
+      "+test=wrap,reuse +seed=1",
+      "+test=hold,cachehold +seed=1",
       "+test=reset +seed=1",
       "+test=reset +seed=2",
       "+test=apb +seed=1",
-      "+test=apb +seed=2"
+      "+test=apb +seed=2",
+      "+test=killcredit +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

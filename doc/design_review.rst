@@ -5,7 +5,8 @@ The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. Each row gives the failing case, its
 severity, the fix that the plan and the specification now carry, and the test
 or run that covers it. Rows R11 to R13 were found while the plan's sizes and
-margins were derived.
+margins were derived. Rows R14 and R15 are cases that the unit design already
+handles.
 
 .. list-table::
    :header-rows: 1
@@ -153,3 +154,51 @@ margins were derived.
        the cache size chosen on the placed count. Synthesis gave 81,804 cells
        at the smallest cache, so the target is not met.
      - cell counts of runs 01 to 05 (pending list)
+   * - R14
+     - A retired group is allocated again while an older group held in D2
+       still needs its value. A group renamed with source X.0 waits in D2
+       behind four reads of bank 2, group X retires, and X is allocated
+       again, which clears its done and written bits and its cache lines
+       before the held group has read them.
+     - high
+     - None needed, because the reuse lag counts groups, not cycles. Rename
+       allocates only below 56 groups in flight and stops behind a D2 hold,
+       so X returns at least seven groups after the youngest group renamed
+       before it retired.
+     - bench run ``+test=wrap,reuse``: 600 head retirements of a full ROB under
+       readers held in D2 by up to five reads of one bank, with an assertion
+       that a waiting operand never names a retired entry
+   * - R15
+     - A result cache hit is lost while its group is held in D2. A group hits
+       in its first D2 cycle and waits two cycles or more for reads of one
+       bank, while four writebacks a cycle replace the hit line, and a lookup
+       repeated in a later D2 cycle misses.
+     - high
+     - None needed, because each capture register takes the hit in the first
+       D2 cycle and keeps it for the rest of the hold.
+     - bench run ``+test=hold,cachehold``: 48 held groups whose hit line is
+       replaced during the hold, every value checked; with 8 and 16 lines
+       (not in the regression) 41 and 20 of the 48 are replaced
+   * - R16
+     - Credits of operations killed by a flush are lost or counted twice. The
+       scheduler spends a credit when it issues, and a killed operation that
+       never writes back gets none from the block, so eight of them leave a
+       bank with no credits. Restoring the credit of one that still writes
+       back gives the scheduler nine.
+     - high
+     - The interface specification now gives the rule under Writeback: the
+       scheduler restores the credit of a killed operation that never writes
+       back, and one that writes back by ``F+16`` gets it on
+       ``cred_return`` only.
+     - bench run ``+test=killcredit``: 200 flushes with credits spent at
+       issue, the scheduler's credits held between 0 and 8 in every cycle and
+       at 8 once the traffic stops
+   * - R17
+     - The fill bus data is gated by a valid bit. The data registers load
+       only while ``fill_in[256]`` is high, so a fill whose data follows its
+       tag by a cycle leaves the north edge with stale data.
+     - high
+     - Fixed: all 288 bits are registered every cycle, and the data
+       register has no clock gate.
+     - the bench's fill check, which compares every bit of ``fill_out`` with
+       ``fill_in`` of the cycle before, in every run

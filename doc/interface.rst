@@ -361,6 +361,15 @@ of bank ``b`` that has left its queue, at most once a cycle, and never earlier
 than three cycles after the writeback was presented. Every writeback takes a
 queue entry and returns its credit, the discarded ones too.
 
+A credit returns only for a writeback that appeared on ``wb_*``. Because the
+buses have no ready signal, the scheduler spends the credit when it issues the
+operation. When ``ret_flush`` kills an issued operation that will never present
+its writeback, the scheduler must restore that credit itself, and the block
+returns nothing for it. A killed operation whose writeback still appears, no
+later than cycle ``F+FLUSH_WB_BOUND``, gets its credit back on
+``cred_return`` like any other, so the scheduler must not restore it as well.
+The scheduler never holds more than eight credits of a bank.
+
 A writeback presented in cycle ``W`` is judged in cycle ``W+1``:
 
 .. list-table::

@@ -75,6 +75,26 @@ lowest bus first, without the judgement: the producer that an operand waits
 for is in flight and not yet written, so its first writeback is always
 taken.
 
+The result cache and the ARF are read only in the first D2 cycle. Each capture
+register takes its operand's ARF value, cache hit or snooped writeback in that
+cycle and keeps it for the rest of the hold, so a cache line that is replaced
+or invalidated while the group waits changes nothing. Later D2 cycles load a
+capture register only from its bank read or from a snooped writeback of an
+operand that is still not ready.
+
+Reuse of a retired group
+------------------------
+
+The reuse lag is counted in groups, not cycles, so bank-conflict holds cannot
+shorten it. Rename allocates a group only while fewer than ``MAX_GROUPS`` (56)
+are in flight. When group ``X`` retires, the head has passed it, so the tail is
+at most ``X+57`` and every group renamed before that retirement is at most
+``X+56``. ``X`` is allocated again as ``X+64``, at least seven groups after the
+youngest of them. Renamed groups leave in order, and at most three sit between
+D1 and ``opnd_*`` (rename buffer, D2 and D3), so every group renamed before
+``X`` retired has finished its cache lookup, bank reads and snoops before ``X``
+is allocated again and its lines, done and written bits are cleared.
+
 Units
 -----
 
