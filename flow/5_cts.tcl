@@ -130,18 +130,9 @@ foreach entry $macro_clock_pins {
 estimate_parasitics -placement
 repair_clock_nets
 
-# Give the trunk nets, which drive no register or macro clock pin, the
-# trunk rule
-create_ndr -name $trunk_rule -width $trunk_width -spacing $trunk_spacing
-set rule [[block] findNonDefaultRule $trunk_rule]
-set trunks 0
-dict for {net role} [clock_nets $clock_ports] {
-  if {$role eq "trunk"} {
-    $net setNonDefaultRule $rule
-    incr trunks
-  }
-}
-puts "clock tree: $trunks trunk nets on $trunk_rule"
+# Trunk nets keep the default width and spacing. With twice the spacing on
+# M5 and M6 the router took 600 um of trunk to M7, where the rule cost it
+# nothing extra.
 
 # Time against the built tree: the constraints then count port delays from
 # the tree's mean arrival

@@ -29,7 +29,9 @@ detailed_placement
 global_connect
 global_route -congestion_report_file $report_dir/6_route_congestion.rpt
 
-# Route in detail on M2 to M7
+# Route the trunks first on M5 and M6, then everything else in detail on
+# M2 to M7
+route_trunks_first $clock_trunk_nets
 detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
   -output_drc $report_dir/6_route_drc.rpt
 
@@ -41,6 +43,7 @@ repair_design -slew_margin $route_slew_margin
 detailed_placement
 global_connect
 global_route -end_incremental
+route_trunks_first $clock_trunk_nets
 detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
   -output_drc $report_dir/6_route_drc.rpt
 

@@ -85,6 +85,73 @@ foreach name [dict keys $clock_drivers] {
   puts "clock driver $name: $master to $larger"
 }
 
+# Put a repeater before the far macro clock buffers of each clock net whose
+# sinks still miss the limit, since a larger driver cannot mend a long net.
+# The clock tree stage hangs them on tree buffers up to 75 um away. Tree
+# buffers and sinks within eco_clock_reach of the driver stay on it, so
+# that the registers' latency holds and only the macros are clocked later.
+set long_nets [dict create]
+tee -variable slews -quiet {report_check_types -max_slew -violators -digits 1}
+foreach line [split $slews "\n"] {
+  if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+} $line -> pin limit slew]
+      && $limit <= $eco_clock_slew && $slew > $clock_target} {
+    dict set long_nets [get_full_name [get_nets -of_objects [get_pins $pin]]] 1
+  }
+}
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+set repeaters 0
+foreach name [dict keys $long_nets] {
+  set net [[block] findNet [string map {\\ {}} $name]]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [pin_centre $iterm]
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  set far {}
+  set x 0.0
+  set y 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [pin_centre $iterm] pin_x pin_y
+    if {[string match $eco_clock_far_pattern [[$iterm getInst] getName]]
+        && abs($pin_x - [lindex $driver 0]) + abs($pin_y - [lindex $driver 1]) > $eco_clock_reach} {
+      lappend far [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+    }
+  }
+  if {$far eq {}} {
+    puts "clock net $name misses the limit with no macro clock buffer beyond $eco_clock_reach um"
+    continue
+  }
+  set x [expr {$x / [llength $far]}]
+  set y [expr {$y / [llength $far]}]
+  insert_buffer -buffer_cell $eco_clock_repeater -load_pins [get_pins $far] -location [list $x $y] \
+    -buffer_name eco_clock_repeater_$repeaters -net_name eco_clock_net_$repeaters
+  puts [format "clock repeater %d on %s before %s at %.1f %.1f" $repeaters $name $far $x $y]
+  incr repeaters
+}
+
+# Hold the new trunk nets to their layers too
+if {$repeaters > 0} {
+  set clock_trunk_nets {}
+  dict for {net role} [clock_nets $clock_ports] {
+    if {$role eq "trunk"} {
+      lappend clock_trunk_nets [$net getName]
+    }
+  }
+  run_hook route_layers
+}
+
 # Repair slews and loads on the data nets
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 timing_summary "after repair_design"
@@ -145,7 +212,15 @@ foreach inst $changed {
     $inst setPlacementStatus PLACED
   }
 }
-detailed_placement
+# Where a region has no free sites left for the new cells, the
+# unchanged cells may move as well, and their nets are routed again below.
+if {[catch {detailed_placement} message]} {
+  puts "ECO placement with the unchanged cells locked stopped: $message"
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -186,6 +261,7 @@ puts "ECO nets: $touched wires taken off for routing again"
 global_route -end_incremental
 proc route_eco {} {
   file delete -force $::report_dir/7_eco_drc.rpt
+  route_trunks_first $::clock_trunk_nets
   if {[catch {detailed_route -bottom_routing_layer $::route_bottom_layer -top_routing_layer $::route_top_layer \
       -output_drc $::report_dir/7_eco_drc.rpt} message]} {
     puts "ECO route stopped: $message"

@@ -86,6 +86,41 @@ proc set_layers {} {
   set_global_routing_layer_adjustment $::signal_layers $::layer_adjustment
 }
 
+# Route the clock trunk nets that have no wires yet on their own, with the
+# layers above the trunk layers closed, while every other net waits as a
+# special net. Among the other nets the router leaves M5 and M6 for M7 on
+# long trunk runs; routed first and alone they keep to their layers, and
+# the later passes route around them.
+proc route_trunks_first {trunk_nets} {
+  set trunks [dict create]
+  foreach name $trunk_nets {
+    dict set trunks $name 1
+  }
+  set waiting {}
+  set unrouted 0
+  foreach net [[block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {[dict exists $trunks [$net getName]]} {
+      if {[$net getWire] eq "NULL"} {
+        incr unrouted
+      }
+    } else {
+      $net setSpecial
+      lappend waiting $net
+    }
+  }
+  if {$unrouted > 0} {
+    detailed_route -bottom_routing_layer $::route_bottom_layer \
+      -top_routing_layer [lindex [split $::clock_trunk_layers -] end]
+  }
+  foreach net $waiting {
+    $net clearSpecial
+  }
+  puts "trunks first: $unrouted trunk nets routed alone"
+}
+
 # Stop on what the CI flow must not let through: an unconstrained
 # endpoint, an illegal placement or a supply pin on no net
 proc check_stage {name} {

@@ -13,13 +13,6 @@ set clock_max_skew 60
 set clock_sink_cluster 24
 set clock_build_slew 48
 
-# Trunk nets get twice the spacing on M5 and M6, which are the only layers
-# they route on. Their width stays the least one, because M5 and M6 allow
-# only widths from a table that has no double width.
-set trunk_rule clock_trunk
-set trunk_width {M1:Pad *1}
-set trunk_spacing {M1:M4 *1 M5:M6 *2 M7:Pad *1}
-
 # Timing repair after the tree, in ps
 set setup_margin 0
 set hold_margin 5

@@ -38,10 +38,14 @@ set row_min_width 14
 set pin_strip_width 5.4
 set pin_strip_density 50
 
-# Fill bus channel in the east band, its flops fenced at mid height
+# Fill bus channel in the east band, its flops fenced at mid height. The
+# fence is sized at 30% density of the flops, because their inverters and
+# the hold buffers behind fill_in join them there: at 60% the fence was
+# full after routing (1,334 cells in 181 um2) and the ECO could not place
+# its hold buffers.
 set fill_channel_width 24.0
 set fill_flop_pattern {^u_fill\W}
-set fill_fence_density 0.6
+set fill_fence_density 0.3
 
 # Pins
 set pin_margin 2.0
