@@ -266,10 +266,15 @@ Clock tree
 ----------
 
 ``clk`` enters the west edge at mid height. The trunk runs east from the pin
-on M5 and M6 under a non-default rule (double width and spacing) to a
-balanced set of taps, and the tree builder balances below the taps on M1 to
-M4. No trunk segment runs below M5, and the clock wire length is reported
-per layer to show it.
+on M5 and M6 to a balanced set of taps, and the tree builder balances below
+the taps on M1 to M4. No trunk segment runs below M5, and the clock wire
+length is reported per layer to show it.
+
+The trunk nets are routed first, on their own and with M7 closed, before any
+other net. A first plan gave them a non-default rule with twice the spacing
+on M5 and M6. Among the other nets the router then took about 600 um of
+trunk to M7, where the rule cost it nothing, so the trunks now keep the
+default width and spacing (run 08).
 
 ==================================  ==========
 target                              value
@@ -296,9 +301,17 @@ Power grid and IR drop
 ----------------------
 
 The grid has M1 and M2 rails on every row (0.27 um), M5 straps over the rows
-and the macros, M6 straps over the rows only, and M8 and M9 as the main mesh,
-fed at the block's M9 pins. The macros' supply pins are M4 stripes, which the
-M5 straps over them reach directly.
+and the macros, M6 straps over the rows only, and M8 and M9 as the main mesh.
+The macros' supply pins are M4 stripes, which the M5 straps over them reach
+directly.
+
+The package feeds the block through bumps in a 40 um checkerboard, VDD and
+VSS alternating every 20 um along a row and from row to row. Each bump has a
+16 um pad that lands on the M9 straps of its rail under it, along the pad's
+whole height. The M9 straps are 2 um wide at a 10 um pitch, a quarter of the
+bump pitch, so every pad of either rail covers two straps of its rail. The
+finishing stage writes these contacts, a point every 2 um of each covered
+strap, as the feed points of the drop analysis and of sign-off.
 
 The power estimate is 27 mW for the macros (9 x 3 mW) and about 30 mW for
 the logic at 900 MHz, which is replaced by the workload's activity once the

@@ -15,7 +15,7 @@ check_stage 6_final
 # Find the feed points: rows of bumps centred on the die, the rails
 # alternating along each row and from one row to the next
 proc bump_sources {net} {
-  global bump_pitch bump_pad
+  global bump_pitch bump_pad bump_contact_step
   set die [[block] getDieArea]
   set width [um [$die dx]]
   set height [um [$die dy]]
@@ -36,8 +36,14 @@ proc bump_sources {net} {
             continue
           }
           set strap [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
-          if {abs($strap - $x) <= $bump_pad / 2.0 && [um [$box yMin]] <= $y && $y <= [um [$box yMax]]} {
-            lappend points [list $strap $y]
+          if {abs($strap - $x) > $bump_pad / 2.0} {
+            continue
+          }
+          set contact [expr {$y - $bump_pad / 2.0 + $bump_contact_step / 2.0}]
+          for {} {$contact < $y + $bump_pad / 2.0} {set contact [expr {$contact + $bump_contact_step}]} {
+            if {[um [$box yMin]] <= $contact && $contact <= [um [$box yMax]]} {
+              lappend points [list $strap $contact]
+            }
           }
         }
       }

@@ -154,6 +154,8 @@ flow-final-reports: $(FLOW_DIR)/7_eco.odb
 	@$(call own_check,7_eco,STAGE_DB= STAGE_DEF=$(FLOW_DIR)/7_eco.def,report_clock_wires)
 	@$(call own_check,7_eco,REPORT_CORNER=slow,report_transitions)
 	@$(call own_check,7_eco,REPORT_CORNER=fast,report_transitions)
+	@scripts/own_check.sh $(OWN_CHECKS) power_sources \
+	  scripts/check_power_sources.sh $(FLOW_DIR)/reports/power_sources.toml signoff/$(DESIGN_TOP).toml
 
 # Judge the own checks last, after the reports and pictures
 flow-own-checks: flow-final-reports flow-picture

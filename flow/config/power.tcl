@@ -24,13 +24,17 @@ set m6_stack_columns 4
 set macro_m5_width 0.504
 set macro_stack_rows 4
 
-# Main mesh, block pins on M9
+# Main mesh, block pins on M9. The M9 pitch is a quarter of the bump pitch,
+# so that every bump of either rail sits alike over its straps, and the
+# offset puts two straps of the bump's rail under each 16 um pad, 2.5 um and
+# 7.5 um from its centre. At 10.8 um a VDD pad met two straps and a VSS pad
+# one, and VSS dropped the more.
 set m8_width 2.0
 set m8_pitch 10.8
 set m8_offset 2.7
 set m9_width 2.0
-set m9_pitch 10.8
-set m9_offset 2.7
+set m9_pitch 10.0
+set m9_offset 7.32
 
 # Via arrays above M5 keep their cuts apart for the deck's V6 to V8 spacing
 set upper_cut_pitch 0.114

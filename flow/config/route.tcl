@@ -22,7 +22,9 @@ set drop_limit_pct 3.0
 # on the block, with VDD and VSS alternating every bump_pitch / 2 um along
 # each row and from row to row, a checkerboard in which each rail has a
 # bump every bump_pitch um along a row. Each bump has a square pad of
-# bump_pad um over the M9 straps, and every M9 strap of the rail under a
-# pad is a source at the pad's centre.
+# bump_pad um over the M9 straps. The pad lands on every M9 strap of its
+# rail that it covers, along its whole height, so each such strap gets a
+# source every bump_contact_step um over the pad.
 set bump_pitch 40.0
 set bump_pad 16.0
+set bump_contact_step 2.0
