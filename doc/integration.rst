@@ -1,8 +1,8 @@
 Yampa-ROB integration
 =====================
 
-Yampa-ROB is a flat hard block of 175 x 125 um (estimate, fixed at RTL
-freeze) that you place once for every application core, twelve times in the
+Yampa-ROB is a flat hard block of 191.8 x 137.2 um (run 08) that you place
+once for every application core, twelve times in the
 SoC. It sits between the core's dispatch and issue logic on its west side,
 the execution units' writeback buses on its east side, and the load-store
 unit's L2 fill bus, which passes through it from south to north. The port

@@ -96,6 +96,9 @@ At RTL freeze (commit 35b362f) the synthesized scan netlist held 81,804 cells
 and 9,876 um2, so the same rule gives a core of 189.2 x 135.0 um (25,544 um2)
 and a die of 191.4 x 137.2 um. Run 05 placed 129,928 cells, 63.5% of the core.
 The estimate above was far too low, and the pending list carries the miss.
+The fill stage later lost its clock gate (82,019 cells and 9,910 um2 in the
+scan netlist), and the rule then gives a core of 189.6 x 135.0 um
+(25,602 um2) and a die of 191.8 x 137.2 um, which run 08 used.
 
 Floorplan
 ---------

@@ -71,3 +71,21 @@ sign-off. Each run has its record beside this table.
      - 0 router violations
      - 81,804 / -
      - larger ECO margins made it worse; not adopted
+   * - 07
+     - GDS; parasitics, slack, electrical and IR drop only
+     - +69.1 (sign-off)
+     - 0
+     - 6.9
+     - 0
+     - 0 router violations
+     - 82,028 / 128,935
+     - fill stage registered every cycle; pad contacts as feed points
+   * - 08
+     - GDS, ECO, full sign-off
+     - see its record
+     - 0
+     - see its record
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 82,028 / 130,228
+     - trunks routed first, 10 um M9 pitch, clock repeaters in the ECO
