@@ -82,10 +82,19 @@ sign-off. Each run has its record beside this table.
      - fill stage registered every cycle; pad contacts as feed points
    * - 08
      - GDS, ECO, full sign-off
-     - see its record
+     - +76.2 (sign-off)
      - 0
-     - see its record
+     - 7.9
      - 0
      - 0 router violations, DRC and LVS pass
      - 82,028 / 130,228
      - trunks routed first, 10 um M9 pitch, clock repeaters in the ECO
+   * - 09
+     - full sign-off with ``--record`` on run 08's layout
+     - +76.2 (sign-off)
+     - 0
+     - 7.9
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 82,028 / 130,228
+     - SIGNOFF PASS; own checks miss placed cells and 8.2 um of trunk

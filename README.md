@@ -12,12 +12,11 @@ file macros, and is placed twelve times in the SoC.
 
 ![Routed layout of run 08 with the supply wires left out: west band with the rename, ARF and operand logic, the two macro columns, the east band with the fill channel and its fence](doc/layout.png)
 
-**Sign-off state.** Run 08 passed every sign-off check but `record`, whose
-reference figures were still run 05's; run 09 repeats the full run with
-`--record` on the same layout (see `runs/runs.rst` for its verdict). The
-project's own checks miss two targets, both listed in `signoff/pending`: the
-placed cell count (130,228 against about 49,000) and 8.2 um of clock trunk
-wire on M4 next to three pins.
+**Sign-off state.** Sign-off run 09 (`runs/09-signoff-record.rst`) ended
+with SIGNOFF PASS: 28 checks passed, and the rest do not apply. The
+project's own checks still miss two targets, both listed in
+`signoff/pending`: the placed cell count (130,228 against about 49,000) and
+8.2 um of clock trunk wire on M4 next to three pins.
 
 RTL freeze
 ----------
@@ -36,8 +35,9 @@ to 1:
 Targets and results
 -------------------
 
-Figures come from sign-off run 08 (`runs/08-trunks-grid-signoff.rst`) and
-the project's own checks on the same layout, unless the row says otherwise.
+Figures come from sign-off runs 08 and 09 on one layout
+(`runs/08-trunks-grid-signoff.rst`, `runs/09-signoff-record.rst`) and the
+project's own checks on it, unless the row says otherwise.
 Timing figures that pass through the macros rest on their typical-only
 Liberty view and are estimates.
 
