@@ -70,14 +70,19 @@ load-store unit keep these rules.
   ``FLUSH_WB_BOUND`` = 16. This is a design constant, not a register, so your
   kill logic must meet it in every case, including a load that is waiting on
   the L2.
-- Every dispatched operation gets exactly one writeback, including those
-  whose destination is unused.
+- Every dispatched operation that no flush discards gets exactly one
+  writeback, including those whose destination is unused. A discarded one
+  gets one writeback or none.
 - Each bank has eight credits after reset. You spend one credit of bank
   ``t % 4`` for each writeback of tag ``t``, and never present a writeback
   without one. ``cred_return[b]`` gives back one credit a pulse, at most one a
   cycle and never earlier than three cycles after the writeback. A reset of
   the core domain restores all eight credits a bank, so your counters must
   reset with ``rst_n``.
+- A credit spent on an operation that ``ret_flush`` kills before it writes
+  back is yours to restore, since no writeback and no ``cred_return`` will
+  come for it. A killed operation whose writeback still appears gets its
+  credit back on ``cred_return`` only, and must not be restored as well.
 - ``fill_out`` equals ``fill_in`` exactly one cycle later, all 288 bits. The
   block registers the data every cycle and gives no bit of the bus a meaning.
 

@@ -388,7 +388,8 @@ A writeback presented in cycle ``W`` is judged in cycle ``W+1``:
        window
 
 An operation must get exactly one writeback, including operations with
-``disp_dst_used`` low, whose value is ignored. A writeback may be presented in
+``disp_dst_used`` low, whose value is ignored. An operation that a flush
+discards gets one writeback or none, as described under Flush. A writeback may be presented in
 the cycle after the operation's operands left, or later.
 
 Retirement
