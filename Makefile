@@ -29,6 +29,7 @@ help:
 	@echo "make sdc-check          every mode's constraints at both corners [NETLIST=file SDC_BUILT='0 1']"
 	@echo "make equiv              netlist against the RTL [NETLIST=file]"
 	@echo "make bench              lock, design and bench checks of sign-off"
+	@echo "make bench-cache        every bench run at one result cache size [CACHE_ENTRIES=n BENCH_JOBS=4]"
 	@echo "make early              sign-off's early checks on the placed design"
 	@echo "make function           lock, design, bench, coverage and mutants of sign-off"
 	@echo "make ci                 function checks, flow to placement, equivalence, early checks"
@@ -128,6 +129,44 @@ PLACED_NETLIST ?= $(FLOW_DIR)/4_place.v
 
 bench: | $(KIT_STAMP)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench
+
+# The bench's runs (design.json "bench" "plusargs") on the block built with
+# CACHE_ENTRIES result cache lines, 4 to 16, BENCH_JOBS runs at a time. Each
+# run measures the cache at the ports and fails unless it finds that size.
+# Logs go to $(BUILD)/bench-cache/CACHE_ENTRIES/, one for each run, named as
+# sign-off names them. Sign-off itself runs the RTL's default of 4 lines.
+CACHE_ENTRIES   ?= 4
+BENCH_JOBS      ?= 4
+bench_cache_dir  = $(BUILD)/bench-cache/$(CACHE_ENTRIES)
+bench_json       = $(shell python3 -c 'import json; b = json.load(open("design.json"))$(1); print(" ".join(b) if isinstance(b, list) else b)')
+bench_runs       = $(shell python3 -c 'import json; print(*range(1, 1 + len(json.load(open("design.json"))["bench"]["plusargs"])))')
+
+.PHONY: bench-cache
+bench-cache:
+	@case "$(CACHE_ENTRIES)" in ''|*[!0-9]*) echo "CACHE_ENTRIES=$(CACHE_ENTRIES): give a number of lines, 4 to 16"; exit 2;; esac; \
+	  if [ $(CACHE_ENTRIES) -lt 4 ] || [ $(CACHE_ENTRIES) -gt 16 ]; then \
+	    echo "CACHE_ENTRIES=$(CACHE_ENTRIES): the specification allows 4 to 16 lines"; exit 2; fi
+	@rm -rf $(bench_cache_dir) && mkdir -p $(bench_cache_dir)
+	@printf '%s\n' $(sort $(wildcard models/*.sv)) $(RTL_FILES) $(call bench_json,["bench"]["files"]) > $(bench_cache_dir)/bench.f
+	@echo "bench-cache: $(words $(bench_runs)) runs with $(CACHE_ENTRIES) result cache lines, $(BENCH_JOBS) at a time, logs in $(bench_cache_dir)"
+	@$(MAKE) --no-print-directory -j $(BENCH_JOBS) $(foreach k,$(bench_runs),$(bench_cache_dir)/run$(k).verdict); \
+	  passed=$$(cat $(bench_cache_dir)/run*.verdict 2>/dev/null | grep -c '^PASS$$'); \
+	  echo "bench-cache: $$passed of $(words $(bench_runs)) runs passed with $(CACHE_ENTRIES) result cache lines"; \
+	  [ "$$passed" -eq $(words $(bench_runs)) ]
+
+# One run: PASS when the simulator exits 0, the log ends with BENCH PASS and
+# holds no BENCH FAIL, as sign-off judges a run
+$(bench_cache_dir)/run%.verdict: FORCE
+	@plusargs="$$(python3 -c 'import json, sys; print(json.load(open("design.json"))["bench"]["plusargs"][int(sys.argv[1]) - 1])' $*)"; \
+	  name=$$(echo $$plusargs | sed 's/^+//; s/ +/,/g'); log=$(@D)/$$name.log; start=$$(date +%s); \
+	  SIM_PARAMS="$(call bench_json,["bench"]["top"]).dut.RESULT_CACHE_ENTRIES=$(CACHE_ENTRIES)" \
+	    $(SIM_RUN) $(@D)/bench.f $(call bench_json,["bench"]["top"]) $$log rtl $$plusargs \
+	    +period_ns=$(call bench_json,["clocks"][0]["period_ns"]) +cache_lines=$(CACHE_ENTRIES) > /dev/null; \
+	  if [ $$? -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; \
+	    then verdict=PASS; else verdict=FAIL; fi; \
+	  echo $$verdict > $@; \
+	  printf 'bench-cache: run %2s of %s  %s  %-26s %3d s  %s\n' $* $(words $(bench_runs)) $$verdict $$name \
+	    $$(( $$(date +%s) - start )) $$log
 
 early: $(EARLY_INPUT) | $(KIT_STAMP)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(EARLY_INPUT) --out $(BUILD)/signoff-early
