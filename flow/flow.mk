@@ -183,7 +183,18 @@ $(FLOW_DIR)/reports/placement.png: $(FLOW_DIR)/4_place.odb flow/picture.tcl
 $(FLOW_DIR)/reports/layout.png: $(FLOW_DIR)/7_eco.odb flow/picture.tcl
 	@$(call picture,$(FLOW_DIR)/7_eco.def,$@)
 
-flow-picture: $(FLOW_DIR)/reports/placement.png $(FLOW_DIR)/reports/layout.png
+# Floorplan picture of the final DEF, with the cells coloured by unit. Text
+# drawing crashes KLayout in -zz mode, so the script runs with -z on Qt's
+# offscreen platform, without the user configuration.
+$(FLOW_DIR)/reports/floorplan.png: $(FLOW_DIR)/7_eco.odb flow/floorplan_picture.py
+	@mkdir -p $(FLOW_DIR)/reports $(FLOW_DIR)/logs
+	@echo "draw floorplan.png"
+	@QT_QPA_PLATFORM=offscreen FLOORPLAN_DEF=$(FLOW_DIR)/7_eco.def FLOORPLAN_PNG=$@ \
+	  $(KLAYOUT) -z -nc -r flow/floorplan_picture.py > $(FLOW_DIR)/logs/floorplan.png.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/floorplan.png.log; exit 1; }
+
+flow-picture: $(FLOW_DIR)/reports/placement.png $(FLOW_DIR)/reports/layout.png \
+              $(FLOW_DIR)/reports/floorplan.png
 
 flow-clean:
 	rm -rf $(FLOW_DIR)
