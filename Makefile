@@ -11,6 +11,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/handoff.mk
 include scripts/checks.mk
 FLOW_DIR    ?= $(BUILD)/flow
 
@@ -33,7 +34,10 @@ help:
 	@echo "make early              sign-off's early checks on the placed design"
 	@echo "make function           lock, design, bench, coverage and mutants of sign-off"
 	@echo "make ci                 function checks, flow to placement, equivalence, early checks"
-	@echo "make signoff            every level from the sources to GDS, then sign-off"
+	@echo "make handoff            hand-off views from the final layout into $(BUILD)/handoff"
+	@echo "make views-update       copy the built LEF, Liberty and pin order into views/"
+	@echo "make check-models       each Liberty model against the block's own timing"
+	@echo "make signoff            every level from the sources to GDS, the views, then sign-off"
 	@echo "make clean              remove $(BUILD)"
 
 # Graded technology set-up
@@ -183,16 +187,17 @@ ci: function
 	$(MAKE) equiv NETLIST=$(PLACED_NETLIST)
 	$(MAKE) early
 
-# Every stage from the sources, then sign-off and the project's own checks.
-# A failing stage report or own check does not stop sign-off from running;
-# the target fails at the end if anything failed.
+# Every stage from the sources, the hand-off views, then sign-off and the
+# project's own checks. A failing stage report or own check does not stop
+# sign-off from running; the target fails at the end if anything failed.
 SIGNOFF_THREADS ?= 4
 SIGNOFF_ARGS    ?=
 signoff: kit synth
 	@status=0; \
 	$(MAKE) final || status=1; \
+	$(MAKE) handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(DESIGN_TOP) || status=1; \
-	$(MAKE) scan-shift xcheck || status=1; \
+	$(MAKE) scan-shift xcheck check-models || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a stage, sign-off or an own check failed"; fi; \
 	exit $$status
 

@@ -1,4 +1,4 @@
-# Scan shift and four-state checks
+# Scan shift, four-state and timing model checks
 
 NETLIST_FINAL ?= build/flow/7_eco.v
 SCAN_CHAINS   ?= build/flow/scan_chains.txt
@@ -9,7 +9,7 @@ CHECK_SEED    ?= 1
 check_env = SIMULATE="$(SIM_RUN)" SIM_THREADS=$(CHECK_THREADS) SIM_SEED=$(CHECK_SEED) \
             PLATFORM_DIR=$(PLATFORM_DIR)
 
-.PHONY: scan-shift xcheck
+.PHONY: scan-shift xcheck check-models
 
 # Shift a pattern through every chain of the netlist
 scan-shift:
@@ -18,3 +18,31 @@ scan-shift:
 # Reset the RTL and the netlist from X and look for unknown control outputs
 xcheck:
 	$(check_env) RTL_FILES="$(RTL_FILES)" tclsh scripts/xcheck.tcl $(NETLIST_FINAL) $(CHECKS_DIR)/xcheck
+
+# Timing models of the hand-off against the routed block. A view is
+# MODE_CORNER, and each is read at its own corner with its mode's
+# constraints and the hand-off's parasitics, as the model was written.
+MODEL_DIR    ?= build/handoff
+MODEL_VIEWS  ?= func_slow func_aged_slow func_fast func_aged_fast
+MODEL_DB     ?= $(FLOW_DIR)/7_eco.odb
+MODEL_SPEF   ?= $(MODEL_DIR)/$(DESIGN_TOP).spef
+MODEL_CHECKS ?= $(CHECKS_DIR)/models/own_checks.txt
+
+model_corner = $(lastword $(subst _, ,$(1)))
+model_mode   = $(patsubst %_$(call model_corner,$(1)),%,$(1))
+
+# Compare one view and add its result line to a list: $(call model_check,VIEW,LIST)
+model_check  = scripts/own_check.sh $(2) "check_timing_model $(1)" \
+               env STAGE_DB=$(MODEL_DB) MODEL_LIB=$(MODEL_DIR)/$(DESIGN_TOP)_$(1).lib \
+               MODEL_SDC=constraints/$(DESIGN_TOP)_$(call model_mode,$(1)).sdc \
+               MODEL_CORNER=$(call model_corner,$(1)) MODEL_SPEF=$(MODEL_SPEF) \
+               CHECK_DIR=$(CHECKS_DIR)/models FLOW_THREADS=$(CHECK_THREADS) \
+               $(PNR) -exit scripts/check_timing_model.tcl
+
+# Compare every view, then fail if any of them failed
+check-models:
+	@mkdir -p $(CHECKS_DIR)/models
+	@rm -f $(MODEL_CHECKS)
+	@$(foreach view,$(MODEL_VIEWS),$(call model_check,$(view),$(MODEL_CHECKS));)
+	@echo "timing models:"; cat $(MODEL_CHECKS)
+	@test $$(grep -c '^PASS' $(MODEL_CHECKS)) -eq $(words $(MODEL_VIEWS))

@@ -1,0 +1,98 @@
+# Hand-off views
+
+HANDOFF_DIR     ?= build/handoff
+HANDOFF_THREADS ?= 4
+VIEWS_DIR       ?= views
+
+HANDOFF_DB      := $(FLOW_DIR)/7_eco.odb
+handoff_base     = $(HANDOFF_DIR)/$(DESIGN_TOP)
+HANDOFF_GDS     := $(handoff_base).gds
+HANDOFF_LEF     := $(handoff_base).lef
+HANDOFF_NETLIST := $(handoff_base).v
+HANDOFF_SPEF    := $(handoff_base).spef
+HANDOFF_PINS    := $(handoff_base)_pins.csv
+MODEL_VIEWS     := func_slow func_aged_slow func_fast func_aged_fast
+HANDOFF_LIBS    := $(foreach view,$(MODEL_VIEWS),$(handoff_base)_$(view).lib)
+SDC_VIEWS       := $(foreach mode,func func_aged shift shift_aged,$(mode)_slow $(mode)_fast)
+HANDOFF_SDCS    := $(foreach view,$(SDC_VIEWS),$(handoff_base)_$(view).sdc)
+MODELS_CHECKED  := $(HANDOFF_DIR)/models_check.txt
+
+# A view named MODE_CORNER, such as func_aged_fast
+view_corner = $(lastword $(subst _, ,$*))
+view_mode   = $(patsubst %_$(view_corner),%,$*)
+
+handoff_env = FLOW_THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_DB) \
+              HANDOFF_SPEF=$(HANDOFF_SPEF)
+handoff_common = flow/handoff_common.tcl flow/common.tcl flow/config/design.tcl
+
+# Run one hand-off script into a log of its own
+define run_handoff
+	@mkdir -p $(HANDOFF_DIR)/logs
+	@echo "handoff $(2)"
+	@$(handoff_env) $(3) $(PNR) -exit flow/$(1).tcl > $(HANDOFF_DIR)/logs/$(2).log 2>&1 \
+	  || { tail -30 $(HANDOFF_DIR)/logs/$(2).log; exit 1; }
+endef
+
+.PHONY: handoff gds lef liberty netlist spef sdc pins views-update handoff-clean
+
+handoff: gds lef liberty netlist spef sdc pins
+gds: $(HANDOFF_GDS)
+lef: $(HANDOFF_LEF)
+liberty: $(MODELS_CHECKED)
+netlist: $(HANDOFF_NETLIST)
+spef: $(HANDOFF_SPEF)
+sdc: $(HANDOFF_SDCS)
+pins: $(HANDOFF_PINS)
+
+# The flow's merged layout, with the register file macros left empty
+$(HANDOFF_GDS): $(FLOW_DIR)/7_eco.gds $(HANDOFF_DB)
+	@mkdir -p $(@D)
+	@echo "handoff gds"
+	@cp $< $@.part && mv $@.part $@
+
+$(HANDOFF_LEF): $(HANDOFF_DB) flow/handoff_lef.tcl flow/handoff_check.tcl $(handoff_common)
+	$(call run_handoff,handoff_lef,lef)
+	@tclsh flow/handoff_check.tcl lef $@ > $(HANDOFF_DIR)/logs/lef_check.txt \
+	  || { cat $(HANDOFF_DIR)/logs/lef_check.txt; rm -f $@; exit 1; }
+	@tail -1 $(HANDOFF_DIR)/logs/lef_check.txt
+
+$(HANDOFF_NETLIST): $(HANDOFF_DB) flow/handoff_netlist.tcl flow/handoff_check.tcl $(handoff_common)
+	$(call run_handoff,handoff_netlist,netlist)
+	@tclsh flow/handoff_check.tcl netlist $@ > $(HANDOFF_DIR)/logs/netlist_check.txt \
+	  || { cat $(HANDOFF_DIR)/logs/netlist_check.txt; rm -f $@; exit 1; }
+	@tail -1 $(HANDOFF_DIR)/logs/netlist_check.txt
+
+$(HANDOFF_SPEF): $(HANDOFF_DB) flow/handoff_spef.tcl $(handoff_common)
+	$(call run_handoff,handoff_spef,spef)
+
+$(HANDOFF_PINS): $(HANDOFF_DB) flow/handoff_pins.tcl $(handoff_common)
+	$(call run_handoff,handoff_pins,pins)
+
+# One session for each model and for each mode's constraints at a corner,
+# with that corner's libraries alone
+$(handoff_base)_%.lib: $(HANDOFF_DB) $(HANDOFF_SPEF) flow/handoff_liberty.tcl flow/config/cts.tcl \
+                       $(handoff_common) $(wildcard constraints/*)
+	$(call run_handoff,handoff_liberty,liberty_$*,\
+	  HANDOFF_MODE=$(view_mode) HANDOFF_CORNER=$(view_corner) HANDOFF_SDC=constraints/$(DESIGN_TOP)_$(view_mode).sdc)
+
+$(handoff_base)_%.sdc: $(HANDOFF_DB) $(HANDOFF_SPEF) flow/handoff_sdc.tcl $(handoff_common) \
+                       $(wildcard constraints/*)
+	$(call run_handoff,handoff_sdc,sdc_$*,\
+	  HANDOFF_MODE=$(view_mode) HANDOFF_CORNER=$(view_corner) HANDOFF_SDC=constraints/$(DESIGN_TOP)_$(view_mode).sdc)
+
+# Check the four models together, since the fast ones are judged against
+# the slow ones
+$(MODELS_CHECKED): $(HANDOFF_LIBS) flow/handoff_check.tcl
+	@tclsh flow/handoff_check.tcl models $(HANDOFF_DIR) $(DESIGN_TOP) > $@.part \
+	  || { cat $@.part; rm -f $@.part; exit 1; }
+	@mv $@.part $@
+	@tail -1 $@
+
+# Copy the built text views into the repository, for sign-off to compare
+# with each later build
+views-update: $(HANDOFF_LEF) $(MODELS_CHECKED) $(HANDOFF_PINS)
+	@mkdir -p $(VIEWS_DIR)
+	cp $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_PINS) $(VIEWS_DIR)/
+
+handoff-clean:
+	rm -rf $(HANDOFF_DIR)
