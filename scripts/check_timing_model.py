@@ -14,7 +14,8 @@ GROUPS = ["disp_*", "opnd_*", "ret_*", "wb_*", "cred_*", "fill_in*", "fill_out*"
 # clock-to-output and the early clock latency
 WORSE_IS_LARGER = {"setup": True, "hold": True, "max": True, "min": False,
                    "latency_max": True, "latency_min": False}
-CHECK_ORDER = ["setup", "hold", "max", "min", "latency_max", "latency_min"]
+CHECK_ORDER = ["async", "setup", "hold", "max", "min", "latency_max", "latency_min"]
+CLOCKED_CHECKS = ("setup", "hold")
 
 
 class ParseError(Exception):
@@ -251,6 +252,7 @@ def read_block(path):
     rows = []
     clock_slews = {}
     ports = {}
+    asynchronous = {}
     with open(path) as stream:
         for number, line in enumerate(stream, 1):
             fields = line.split()
@@ -261,6 +263,9 @@ def read_block(path):
                     clock_slews[fields[1]] = float(fields[2])
                 elif fields[0] == "port" and len(fields) == 3 and fields[2] in ("input", "output"):
                     ports[fields[1]] = fields[2]
+                elif fields[0] == "async" and len(fields) == 5:
+                    asynchronous[fields[1]] = {"clock": fields[2], "bound": float(fields[3]),
+                                               "slack": float(fields[4])}
                 elif fields[0] in ("input", "output", "latency") and len(fields) == 9:
                     kind, port, clock, check, edge, value, slew, load, route = fields
                     rows.append({"kind": kind, "port": port, "clock": clock, "check": check, "edge": edge,
@@ -272,7 +277,7 @@ def read_block(path):
                 raise ParseError(f"{path}:{number}: cannot read {line.strip()!r}")
     if not rows or not clock_slews or not ports:
         raise ParseError(f"{path} holds no figures")
-    return rows, clock_slews, ports
+    return rows, clock_slews, ports, asynchronous
 
 
 def model_figure(table, row, clock_slew, pin_capacitance):
@@ -315,7 +320,7 @@ def main():
 
     try:
         arcs, capacitance = read_model(arguments.model, arguments.cell)
-        rows, clock_slews, ports = read_block(arguments.figures)
+        rows, clock_slews, ports, asynchronous = read_block(arguments.figures)
         unknown = sorted(port for port in set(ports) | {key[0] for key in arcs if not key[2].startswith("latency")}
                          if group_of(port) is None)
         if unknown:
@@ -346,9 +351,20 @@ def main():
             print(f"cannot compare: {row['port']} {row['check']}: {error}")
             return 2
         compared[where].append((row, model))
+    clocked = defaultdict(set)
     for key in set(arcs) - used:
         port, clock, check = key
+        if port in asynchronous and check in CLOCKED_CHECKS:
+            clocked[port].add(check)
+            continue
         extra[(port if check.startswith("latency") else group_of(port), clock, check)].add(port)
+
+    # An asynchronous input must have no setup or hold arc, since the SoC
+    # would time it as a clocked input. Its bound stays a figure for the
+    # SoC's reset tree.
+    async_groups = defaultdict(list)
+    for port, figure in asynchronous.items():
+        async_groups[(group_of(port), figure["clock"], "async")].append(port)
 
     # Make one line for each group, clock and check, and one for each group
     # that has no figure on either side
@@ -368,6 +384,23 @@ def main():
             line["notes"].append(f"{len(extra[where])} model arcs without a block path "
                                  f"({', '.join(sorted(extra[where])[:3])})")
         lines.append(line)
+    for where, members in async_groups.items():
+        bound = max(asynchronous[port]["bound"] for port in members)
+        slack = min(asynchronous[port]["slack"] for port in members)
+        arcs_found = sorted(port for port in members if clocked[port])
+        absent = sorted(port for port in members if port not in capacitance)
+        notes = [f"asynchronous, bounded at {bound:.1f} ps to its synchronizer with {slack:.1f} ps slack"]
+        if absent:
+            notes.append(f"{len(absent)} ports without a pin capacitance in the model ({', '.join(absent[:3])})")
+        if arcs_found:
+            checks = sorted({check for port in arcs_found for check in clocked[port]})
+            notes.append(f"{len(arcs_found)} ports with a clocked {' and '.join(checks)} arc in the model "
+                         f"({', '.join(arcs_found[:3])}), which must have none")
+        else:
+            notes.append("no clocked arc in the model")
+        lines.append({"where": where, "ports": len(members), "block": "-", "model": "-",
+                      "diff": "-", "largest": "-", "at": "", "failed": bool(arcs_found or absent), "distance": 0.0,
+                      "notes": notes})
     timed = {line["where"][0] for line in lines}
     for name in sorted({group_of(port) for port in ports} - timed):
         count = sum(1 for port in ports if group_of(port) == name)
@@ -391,6 +424,7 @@ def main():
 
     failures = sum(1 for line in lines if line["failed"])
     summary = (f"{len(lines)} rows, {sum(len(pairs) for pairs in compared.values())} figures, "
+               f"{len(asynchronous)} asynchronous inputs, "
                f"largest difference {max(line['distance'] for line in lines):.2f} ps "
                f"against {arguments.tolerance:.2f} ps")
     if failures:

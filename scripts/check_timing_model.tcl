@@ -129,14 +129,44 @@ dict for {port clock} $clock_ports {
   lappend figures "clock $clock $clock_slew"
 }
 
+# Give the bound and slack of an input whose every path ends at a
+# set_max_delay -ignore_clock_latency, or nothing. Such an input is
+# asynchronous: no clock reaches the capture side of its paths.
+proc asynchronous_bound {port} {
+  set ends [find_timing_paths -from $port -path_delay max -group_path_count 1000 -endpoint_path_count 1]
+  if {$ends eq {}} {
+    return {}
+  }
+  set bound 0.0
+  set slack [get_property [lindex $ends 0] slack]
+  foreach end $ends {
+    if {![$end is_path_delay] || [$end target_clk_delay] != 0} {
+      return {}
+    }
+    set bound [expr {max($bound, ([$end data_required_time] + [$end margin]) * 1e12)}]
+    set slack [expr {min($slack, [get_property $end slack])}]
+  }
+  return [list $bound $slack]
+}
+
 # Measure setup and hold of every input, each data edge apart. The port's
 # drive delay stays out of the figure, since the parent times its own
 # driver. A setup path that a set_max_delay bounds is marked, because the
-# model can only hold it as a check against the clock pin.
+# model can only hold it as a check against the clock pin. An asynchronous
+# input gets its bound and slack instead, since the model must give it no
+# clocked arc.
 set count 0
+set async_count 0
 foreach port [all_inputs] {
   set port_name [get_full_name $port]
   if {[dict exists $clock_ports $port_name]} {
+    continue
+  }
+  set async [asynchronous_bound $port]
+  if {$async ne {}} {
+    set clock [get_name [get_property $port clock_domains]]
+    lappend figures [format "async %s %s %.3f %.3f" $port_name $clock {*}$async]
+    incr async_count
     continue
   }
   foreach delay {max min} kind {setup hold} {
@@ -174,7 +204,7 @@ foreach port [all_inputs] {
     }
   }
 }
-puts "$check: $count input figures"
+puts "$check: $count input figures, $async_count asynchronous inputs"
 
 # Take the derates off for the clock-to-output and clock tree delays. The
 # model holds these arcs underated, because the parent derates them as
