@@ -130,9 +130,8 @@ foreach entry $macro_clock_pins {
 estimate_parasitics -placement
 repair_clock_nets
 
-# Trunk nets keep the default width and spacing. With twice the spacing on
-# M5 and M6 the router took 600 um of trunk to M7, where the rule cost it
-# nothing extra.
+# Space the trunk nets apart, since they carry the most switching
+apply_trunk_rule $clock_ports
 
 # Time against the built tree: the constraints then count port delays from
 # the tree's mean arrival

@@ -141,7 +141,7 @@ foreach name [dict keys $long_nets] {
   incr repeaters
 }
 
-# Hold the new trunk nets to their layers too
+# Hold the new trunk nets to their layers and rule too
 if {$repeaters > 0} {
   set clock_trunk_nets {}
   dict for {net role} [clock_nets $clock_ports] {
@@ -150,6 +150,7 @@ if {$repeaters > 0} {
     }
   }
   run_hook route_layers
+  apply_trunk_rule $clock_ports
 }
 
 # Repair slews and loads on the data nets

@@ -86,11 +86,27 @@ proc set_layers {} {
   set_global_routing_layer_adjustment $::signal_layers $::layer_adjustment
 }
 
-# Route the clock trunk nets that have no wires yet on their own, with the
-# layers above the trunk layers closed, while every other net waits as a
-# special net. Among the other nets the router leaves M5 and M6 for M7 on
-# long trunk runs; routed first and alone they keep to their layers, and
-# the later passes route around them.
+# Give every trunk net the trunk rule, made once a database
+proc apply_trunk_rule {ports} {
+  if {[[block] findNonDefaultRule $::trunk_rule] eq "NULL"} {
+    create_ndr -name $::trunk_rule -width $::trunk_width -spacing $::trunk_spacing
+  }
+  set rule [[block] findNonDefaultRule $::trunk_rule]
+  set trunks 0
+  dict for {net role} [clock_nets $ports] {
+    if {$role eq "trunk"} {
+      $net setNonDefaultRule $rule
+      incr trunks
+    }
+  }
+  puts "trunk rule: $trunks nets on $::trunk_rule"
+}
+
+# Route the clock trunk nets that have no wires yet on their own, on the
+# trunk layers alone, while every other net waits as a special net. Among
+# the other nets the router leaves M5 and M6 for M7 on long trunk runs.
+# With the layers below closed too, a trunk reaches each pin by a via
+# stack, where the router would otherwise run up to 3 um of M4 to it.
 proc route_trunks_first {trunk_nets} {
   set trunks [dict create]
   foreach name $trunk_nets {
@@ -112,7 +128,7 @@ proc route_trunks_first {trunk_nets} {
     }
   }
   if {$unrouted > 0} {
-    detailed_route -bottom_routing_layer $::route_bottom_layer \
+    detailed_route -bottom_routing_layer [lindex [split $::clock_trunk_layers -] 0] \
       -top_routing_layer [lindex [split $::clock_trunk_layers -] end]
   }
   foreach net $waiting {

@@ -21,3 +21,10 @@ set hold_margin 5
 # macro in front of the pin, for the pin's 25 fF.
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_offset 3.0
+
+# Trunk nets get twice the spacing on M5 and M6, the layers that the
+# routing stage keeps them to, because they switch every cycle for the
+# block's 15 years at 100 C
+set trunk_rule clock_trunk
+set trunk_width {M1:Pad *1}
+set trunk_spacing {M1:M4 *1 M5:M6 *2 M7:Pad *1}

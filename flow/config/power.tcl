@@ -20,8 +20,11 @@ set m6_stack_columns 4
 
 # Over a macro the M5 straps are wider and climb straight to M8. Their
 # stacks keep to four rows of cuts, so that their M6 pads leave the M6
-# tracks across the macro columns free.
-set macro_m5_width 0.504
+# tracks across the macro columns free. Each macro draws about 11 mA, and
+# its M4 supply stripes reach the grid only through these straps: at
+# 0.504 um the drop at the destination macro was 20 mV with the macros
+# alone, at 1.5 um 10.5 mV.
+set macro_m5_width 1.5
 set macro_stack_rows 4
 
 # Main mesh, block pins on M9. The M9 pitch is a quarter of the bump pitch,

@@ -12,9 +12,11 @@ set route_slew_margin 20
 # in after routing can break the spacing to the wires.
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
-# Drop analysis: the macro power that sign-off adds, at the fast corner,
-# whose higher supply draws the most current
-set macro_power 3.0e-3
+# Drop analysis at the fast corner, whose higher supply draws the most
+# current. Each macro is given the 8 mW that sign-off's power analysis
+# finds for it on the workload, its Liberty power and the 3 mW that sign-off
+# adds. The macros' own draw sets the worst drop.
+set macro_power 8.0e-3
 set drop_corner fast
 set drop_limit_pct 3.0
 
