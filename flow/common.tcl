@@ -128,13 +128,70 @@ proc route_trunks_first {trunk_nets} {
     }
   }
   if {$unrouted > 0} {
-    detailed_route -bottom_routing_layer [lindex [split $::clock_trunk_layers -] 0] \
-      -top_routing_layer [lindex [split $::clock_trunk_layers -] end]
+    route_trunk_layers
   }
+
+  # Route again without the trunk rule the nets that still dropped below
+  # the trunk layers to pass an obstacle, where the doubled spacing left
+  # no room on M5 or M6
+  set rerouted {}
+  foreach name $trunk_nets {
+    set net [[block] findNet $name]
+    if {[$net getWire] ne "NULL" && [trunk_jogs $net] > 0} {
+      odb::dbWire_destroy [$net getWire]
+      $net setNonDefaultRule NULL
+      lappend rerouted $name
+    }
+  }
+  if {$rerouted ne {}} {
+    puts "trunks first: [llength $rerouted] nets again without the trunk rule: $rerouted"
+    route_trunk_layers
+  }
+
   foreach net $waiting {
     $net clearSpecial
   }
   puts "trunks first: $unrouted trunk nets routed alone"
+}
+
+proc route_trunk_layers {} {
+  detailed_route -bottom_routing_layer [lindex [split $::clock_trunk_layers -] 0] \
+    -top_routing_layer [lindex [split $::clock_trunk_layers -] end]
+}
+
+# Count a trunk net's wires below the trunk layers that are longer than a
+# pin's access jog and touch none of its pins
+proc trunk_jogs {net} {
+  set bottom [[[ord::get_db_tech] findLayer [lindex [split $::clock_trunk_layers -] 0]] getRoutingLevel]
+  set reach [dbu 0.5]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [$iterm getBBox]
+  }
+  set jogs 0
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin [$net getWire]
+  while {[$shapes next $shape]} {
+    if {[$shape isVia] || [[$shape getTechLayer] getRoutingLevel] >= $bottom} {
+      continue
+    }
+    if {max([$shape getDX], [$shape getDY]) <= $reach} {
+      continue
+    }
+    set near 0
+    foreach box $pins {
+      if {[$shape xMax] >= [$box xMin] - $reach && [$shape xMin] <= [$box xMax] + $reach &&
+          [$shape yMax] >= [$box yMin] - $reach && [$shape yMin] <= [$box yMax] + $reach} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} {
+      incr jogs
+    }
+  }
+  return $jogs
 }
 
 # Stop on what the CI flow must not let through: an unconstrained
