@@ -105,60 +105,67 @@ Floorplan
 
 Data flows from east to west. Writebacks enter on the east edge, pass the
 write queues and the value banks, and leave as operands and retirements on
-the west edge. The core is split into five vertical regions.
+the west edge. The core is split into five vertical regions. The table gives
+the positions that the floorplan script derives from the outline and its
+settings, and the units that placement put in each region (layout picture
+of run 10).
 
 =========================  ===============  ==================================
-region                     x (um, approx.)  contents
+region                     x (um)           contents as placed
 =========================  ===============  ==================================
-west band                  0 to 92          dispatch, operand and retirement
-                                            port registers, alias table next
-                                            to the dispatch registers, ARF
-                                            with its eight read multiplexers,
-                                            bank crossbar, D3 choice,
-                                            retirement, destination macro
-                                            beside the rename logic
-column A                   94 to 102.4      four operand copies, stacked
-logic band                 104 to 132       status bits, result cache, bank
-                                            arbitration, write queues, the
-                                            per-operand band value (below)
-column B                   134 to 142.4     four retirement copies, stacked
-east band                  144 to 175       writeback registers, credit
-                                            logic, APB and core registers,
-                                            fill bus channel
+west band                  1.1 to 116.2     dispatch, rename with the
+                                            destination macro at the top,
+                                            ARF, status bits, result cache,
+                                            operand crossbar and port
+                                            registers, retirement
+column A                   118.4 to 126.7   four operand copies, stacked
+logic band                 128.9 to 149.9   write queues, bank arbitration
+column B                   152.1 to 160.4   four retirement copies, stacked
+east band                  162.6 to 190.7   writeback registers, write
+                                            queues, credit logic, APB and
+                                            core registers, fill bus channel
 =========================  ===============  ==================================
 
-Each column stacks four macros of 28 um with gaps of about 2 um, so it takes
-about 118 um of the 125 um height. Every macro is placed in R0, so its pins
-(all on its west edge, on M4) face west. Column A faces the crossbar. Column
-B faces the logic band, which writes it directly and reaches column A's pins
-over column A. The halo around each macro is 2 um, and it leaves room for the
-hold buffers that the macro inputs need (about five an input).
+Each column stacks four macros of 28 um on a 30.24 um pitch, from 8.6 to
+127.4 um. The destination macro stands at the top of the west band (x 31.1,
+y 108.0). Every macro is placed in R0, so its pins (all on its west edge, on
+M4) face west. Column A faces the crossbar. Column B faces the logic band,
+which writes it directly and reaches column A's pins over column A. Rows
+stop 2.16 um short of a macro side, and half-density strips in front of the
+macro pins leave room for the hold buffers that the macro inputs need (about
+five an input).
 
-The logic band needs about 2,300 um2 of cells with the band value registers,
-which is 66% of its 28 x 125 um. It is the densest region, and the trial
-placement's utilization by region is checked against it.
+The status bits and the result cache were planned in the logic band. The
+placer pulled them into the west band, next to the crossbar and the
+operand registers that read them, and filled the logic band with the write
+queues. Timing and routing closed with that placement, so the regions were
+not fenced.
 
 The fill bus runs south to north in its own channel in the east band. The
-``fill_in`` and ``fill_out`` pins sit over the same x range of about 20 um on
-the vertical layers, and the 288 fill registers are fenced at mid height in
-that range. There the bus crosses only the east-west writeback nets, which
+``fill_in`` and ``fill_out`` pins sit over the same x range (163.6 to
+187.6 um) on the vertical layers, and the 288 fill registers are fenced at
+mid height in that range (y 60.5 to 75.6 um, sized at 30% density, because
+their inverters and hold buffers join them there). There the bus crosses only the east-west writeback nets, which
 use the other routing direction, and it stays out of the center, where the
 ARF ports, the crossbar and the writeback broadcast meet.
 
 ========  ===================================================  ======
 edge      ports, in order along the edge                       pins
 ========  ===================================================  ======
-west      dispatch at the top, next to the alias table, then   752
-          operands with ``clk`` and ``rst_n`` at mid height,
-          then retirement at the bottom
+west      retirement at the bottom, then the operands with     752
+          ``clk`` at mid height (y 68.6 um), then dispatch,
+          and ``rst_n`` at the top end (y 135.2 um)
 east      writeback lanes 0 to 3, then ``cred_return``         312
 south     ``fill_in``                                          288
-north     ``fill_out`` over ``fill_in``, then APB with         405
-          ``pclk`` and ``presetn``, then test
+north     scan chains 0 to 14 with ``scan_en`` and             405
+          ``test_mode`` among them, then ``pclk``,
+          ``presetn`` and APB, chain 15, and ``fill_out``
+          over ``fill_in``
 ========  ===================================================  ======
 
-Inside each interface the pins go lane by lane, with the bits of one lane
-together in bit order, so that a neighbour's lane meets the block's lane. The
+Inside each interface the pins go port by port, and inside a port lane by
+lane with the bits of one lane together in bit order, so that a neighbour
+who keeps the same order meets the block without crossings. The
 west edge takes its 752 pins on M4 and M6 at two tracks apart, which uses
 about 72 um of its 125 um.
 
@@ -270,14 +277,34 @@ Clock tree
 
 ``clk`` enters the west edge at mid height. The trunk runs east from the pin
 on M5 and M6 to a balanced set of taps, and the tree builder balances below
-the taps on M1 to M4. No trunk segment runs below M5, and the clock wire
-length is reported per layer to show it.
+the taps on M1 to M4. A trunk net is a clock net above the last buffer level,
+including the nets into the clock gates. No trunk segment runs below M5, and
+the clock wire length is reported by layer to show it.
 
-The trunk nets are routed first, on their own and with M7 closed, before any
-other net. A first plan gave them a non-default rule with twice the spacing
-on M5 and M6. Among the other nets the router then took about 600 um of
-trunk to M7, where the rule cost it nothing, so the trunks now keep the
-default width and spacing (run 08).
+The trunk nets are routed first, on their own, with the router held to M5
+and M6 (both the layers below and M7 closed) while every other net waits.
+Each trunk then reaches its pins by a via stack from M5. Trunk wire below M5
+counts as pin access, and the report lists it apart, in two shapes only:
+
+- a stub of up to 1.5 um with an end within 0.5 um of a pin of its net, which
+  is the landing of the via stack on the pin's access point (M2 to M4 at the
+  pin, a few tracks of M2 and M3 to reach an access point on the cell's M1
+  pin);
+- a jog of up to 0.5 um between two vias, the offset between the cut grids
+  of two layers in a stack.
+
+Longer wire below M5 is a routed trunk segment. Closing only M7, the router
+ran up to 3.2 um of M4 from an M5 track to a clock gate or repeater pin
+(run 08); with the layers below closed as well, it uses via stacks.
+
+Because the trunk nets switch every cycle over the block's 15 years at
+100 C, they carry a non-default rule with twice the spacing on M5 and M6.
+In an early plan, with M7 open and the trunks routed among the other nets,
+the router took about 600 um of trunk to M7 under that rule. Held to M5 and
+M6 in a pass of their own, the trunks route clean under it. Where a trunk
+still drops below M5 to pass an obstacle (one net of 159 in run 10, a
+1.3 um M4 jog beside an M6 strap), the pass routes that net again without
+the rule.
 
 ==================================  ==========
 target                              value
@@ -316,12 +343,14 @@ bump pitch, so every pad of either rail covers two straps of its rail. The
 finishing stage writes these contacts, a point every 2 um of each covered
 strap, as the feed points of the drop analysis and of sign-off.
 
-The power estimate is 27 mW for the macros (9 x 3 mW) and about 30 mW for
-the logic at 900 MHz, which is replaced by the workload's activity once the
-testbench runs. At 0.63 V that is about 90 mA.
+The first power estimate was 27 mW for the macros (9 x 3 mW) and about
+30 mW for the logic at 900 MHz, about 90 mA at 0.63 V. The workload's
+activity has replaced it (below).
 
-The limit is 3% of 0.63 V, so 18.9 mV on each rail (VDD and VSS), measured
-from the block's M9 pins. The SoC grid's own drop to those pins comes on
+The limit is 3% on each rail (VDD and VSS), measured from the block's M9
+pins. The budget below takes 3% of the slow corner's 0.63 V, 18.9 mV. Sign-off
+and the flow's own check measure at 0.7 V, where the current is highest, and
+allow 21 mV. The SoC grid's own drop to those pins comes on
 top, and it is the SoC's share, not the block's.
 
 ==========================================  ============
@@ -351,6 +380,18 @@ M8 straps therefore cross each column at 10 um or less for each rail, with a
 via stack to every M5 strap under them. Each stack row costs about three M6
 tracks, which is the 70 tracks taken in the crossing count above. The kit
 gives M8 and M9 no resistance, so their share is a margin for the vias.
+
+On the workload, sign-off finds 8 mW for each macro (its Liberty power and
+the 3 mW that sign-off adds), 11.4 mA at the 0.7 V of its drop analysis. The
+macros draw 72 of the block's 108 mW and set the worst drop, because each
+macro's M4 stripes reach the grid only through the M5 straps over it. With
+straps of 0.504 um the destination macro, at the top of the west band and
+20 um above the last row of bumps, dropped 19.9 mV (2.84%) in run 08. The
+straps over the macros are now 1.5 um wide. Their stacks keep four rows of
+cuts, so the M6 tracks across the columns stay as free as before. With the
+macros alone the flow's analysis then drops 10.5 mV in place of 20 mV, and
+sign-off reads 1.76% on VDD and 1.64% on VSS on the layout of run 10. The
+flow's own drop check gives every macro the same 8 mW.
 
 Result cache size
 -----------------

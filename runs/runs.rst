@@ -98,3 +98,12 @@ sign-off. Each run has its record beside this table.
      - 0 router violations, DRC and LVS pass
      - 82,028 / 130,228
      - SIGNOFF PASS; own checks miss placed cells and 8.2 um of trunk
+   * - 10
+     - GDS; slack, electrical, power and IR drop only
+     - +72.1 (sign-off)
+     - 0
+     - 7.5
+     - 0
+     - 0 router violations
+     - 82,028 / 130,945
+     - trunks by via stacks under a spacing rule, 1.5 um macro straps
