@@ -30,6 +30,11 @@ set parameters {}
 if {$::env(RESULT_CACHE_ENTRIES) ne ""} {
     lappend parameters -parameter RESULT_CACHE_ENTRIES=$::env(RESULT_CACHE_ENTRIES)
 }
+if {[info exists ::env(SYNTH_PARAMS)]} {
+    foreach setting $::env(SYNTH_PARAMS) {
+        lappend parameters -parameter $setting
+    }
+}
 read_rtl -top $top {*}$parameters {*}$::env(RTL_FILES)
 
 # Price leakage, which holds the SLVT share down
@@ -37,10 +42,19 @@ set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
 
 # Read the constraints at the aged slow corner
 set ::env(TIMING_ROLE) slow
-read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
+set sdc_dir $::env(SIGNOFF_SDC_DIR)
+if {[info exists ::env(SYNTH_SDC_DIR)] && $::env(SYNTH_SDC_DIR) ne ""} {
+    set sdc_dir $::env(SYNTH_SDC_DIR)
+}
+read_sdc -read_dir $sdc_dir $::env(SYNTH_SDC)
 
-# Keep every clock gate of the RTL, also one that is always enabled
-set_dont_touch [get_cells *u_icg]
+# Keep every clock gate of the RTL, also one that is always enabled. A unit
+# without clock gates skips this, where get_cells would warn that it matched
+# nothing.
+set clock_gates [get_cells -quiet *u_icg]
+if {[llength $clock_gates]} {
+    set_dont_touch $clock_gates
+}
 
 # Build and report
 synthesize -stages $out_dir/stages
