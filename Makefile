@@ -27,6 +27,7 @@ help:
 	@echo "make kit                graded technology set-up in $(KIT_DIR)"
 	@echo "make kit-check          hold $(KIT_DIR) to the kit and the grade"
 	@echo "make synth              synthesis into $(SYNTH_DIR) [RESULT_CACHE_ENTRIES=n]"
+	@echo "make synth-units        each RTL unit synthesized alone into $(BUILD)/units, with a table"
 	@echo "make sdc-check          every mode's constraints at both corners [NETLIST=file SDC_BUILT='0 1']"
 	@echo "make equiv              netlist against the RTL [NETLIST=file]"
 	@echo "make bench              lock, design and bench checks of sign-off"
@@ -94,6 +95,41 @@ $(SYNTH_NETLIST): $(RTL_FILES) design.json tools/synth.tcl $(SYNTH_SDC) $(SDC_PA
 	  SYNTH_SDC=$(SYNTH_SDC) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
 	  $(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@cat $(SYNTH_DIR)/counts.txt
+
+# Unit syntheses
+#
+# Each unit of constraints/unit_synthesis.txt is synthesized alone, one after
+# another, with constraints/unit_synthesis.sdc into $(BUILD)/units/<name>/.
+# Every unit is tried. The table is written only when all of them pass.
+UNITS_DIR  ?= $(BUILD)/units
+UNIT_LIST  ?= constraints/unit_synthesis.txt
+UNIT_SDC   ?= constraints/unit_synthesis.sdc
+
+.PHONY: synth-units
+synth-units: $(UNIT_LIST) $(UNIT_SDC) | $(KIT_STAMP)
+	@mkdir -p $(UNITS_DIR); rm -f $(UNITS_DIR)/units.txt; \
+	  total=$$(grep -c '^[^#[:space:]]' $(UNIT_LIST)); index=0; failed=0; \
+	  while read -r name module clock params; do \
+	    case "$$name" in ''|'#'*) continue;; esac; \
+	    index=$$((index + 1)); dir=$(UNITS_DIR)/$$name; start=$$(date +%s); \
+	    rm -rf $$dir; mkdir -p $$dir; \
+	    SYNTH_DIR=$$dir DESIGN_TOP=$$module SYNTH_THREADS=$(THREADS) \
+	      SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
+	      SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+	      RESULT_CACHE_ENTRIES= SYNTH_PARAMS="$$params" RTL_FILES="$(RTL_FILES)" \
+	      SYNTH_SDC=$(UNIT_SDC) SYNTH_SDC_DIR=$(dir $(UNIT_SDC)) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	      UNIT_CLOCK=$$clock $(SYNTH) > $$dir/synth.log 2>&1 < /dev/null; \
+	    if [ $$? -eq 0 ] && [ -s $$dir/counts.txt ]; then \
+	      printf 'synth-units: %2d of %d  PASS  %-24s %3d s  %s\n' $$index $$total $$name \
+	        $$(( $$(date +%s) - start )) "$$(awk '{ v[$$1] = $$2 } END { printf "%s cells, %s flops, slack %s ps", v["cells"], v["flops"], v["worst_slack_ps"] }' $$dir/counts.txt)"; \
+	    else \
+	      failed=$$((failed + 1)); \
+	      printf 'synth-units: %2d of %d  FAIL  %-24s see %s\n' $$index $$total $$name $$dir/synth.log; \
+	      tail -5 $$dir/synth.log; \
+	    fi; \
+	  done < $(UNIT_LIST); \
+	  if [ $$failed -ne 0 ]; then echo "synth-units: $$failed of $$total units failed"; exit 1; fi; \
+	  python3 scripts/units_table.py $(UNIT_LIST) $(UNITS_DIR) $(UNITS_DIR)/units.txt && cat $(UNITS_DIR)/units.txt
 
 # Constraints of every mode at the slow and fast corners, read by the timer
 # on a netlist
