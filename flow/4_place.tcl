@@ -5,6 +5,12 @@ source $flow_dir/config/place.tcl
 load_stage 3_scan
 set_layers
 
+# Tie the constant macro inputs through one tree a macro and value
+source $flow_dir/macro_ties.tcl
+
+# Keep the smallest buffers out of placement repair
+set_dont_use $place_repair_dont_use
+
 # Place for timing and routability
 set_placement_padding -global -left $place_padding -right $place_padding
 global_placement -timing_driven -routability_driven -density $place_density

@@ -5,7 +5,13 @@ source $flow_dir/config/place.tcl
 source $flow_dir/config/cts.tcl
 source $flow_dir/config/route.tcl
 source $flow_dir/config/eco.tcl
-load_stage 6_final 1
+
+# Load the routed layout with the parasitics that sign-off extracts, ahead
+# of the constraints, whose port delays follow the clock tree
+read_timing_views
+read_db $build_dir/6_final.odb
+read_routed_parasitics {slow fast} $build_dir/6_final.spef
+read_constraints 1
 set_layers
 
 # Hold the trunk nets to their layers
@@ -53,7 +59,6 @@ foreach net [[block] getNets] {
 puts "ECO start: [dict size $cells_before] cells, [dict size $nets_before] nets"
 
 # Time the routed wires
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 global_route -start_incremental
 set_max_transition $eco_data_slew [current_design]
 set_max_transition -clock_path $eco_clock_slew [all_clocks]
@@ -101,6 +106,26 @@ foreach line [split $slews "\n"] {
 proc pin_centre {iterm} {
   set box [$iterm getBBox]
   return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Take also every net with a macro clock buffer beyond eco_clock_far_reach,
+# whatever its slew now reads, since a larger driver moves the net's pin
+# and its new route can add more slew than the margin holds
+foreach inst [[block] getInsts] {
+  if {![string match $eco_clock_far_pattern [$inst getName]]} {
+    continue
+  }
+  set input [$inst getFirstInput]
+  set net [$input getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [pin_centre $iterm] driver_x driver_y
+      lassign [pin_centre $input] pin_x pin_y
+      if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) > $eco_clock_far_reach} {
+        dict set long_nets [$net getName] 1
+      }
+    }
+  }
 }
 set repeaters 0
 foreach name [dict keys $long_nets] {
@@ -324,8 +349,10 @@ if {$violations > 0} {
 }
 check_antennas -report_file $report_dir/7_eco_antenna.rpt
 
-# Time the new routes
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+# Time the new routes. The parasitics read at the start miss the new and
+# rerouted nets, so the router extracts here, and the final reports read the
+# open extractor's parasitics of 7_eco.
+read_routed_parasitics {slow fast} ""
 timing_summary "routed ECO, [file tail $::env(AGED_SDC)], fast role"
 set ::env(TIMING_ROLE) slow
 read_constraints 1 $::env(AGED_SDC)

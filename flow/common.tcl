@@ -42,6 +42,33 @@ proc read_constraints {clock_tree_built {sdc ""}} {
   set_dont_use $::dont_use_cells
 }
 
+# Wire parasitics of a routed layout, for each corner loaded. A SPEF from
+# the open extractor, which sign-off runs too, is read where one is given.
+# Without it the router extracts, and reads about 8% more wire capacitance.
+proc read_routed_parasitics {corners spef} {
+  if {$spef eq ""} {
+    extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+    puts "parasitics: the router's extraction"
+    return
+  }
+  if {![file exists $spef]} {
+    error "no parasitics file $spef"
+  }
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+
+  # Stop on a file of another layout, which leaves nets partly annotated
+  tee -variable annotation -quiet {report_parasitic_annotation}
+  if {![regexp {Found (\d+) partially unannotated} $annotation -> partial]} {
+    error "the parasitic annotation of [file tail $spef] could not be read"
+  }
+  if {$partial > 0} {
+    error "[file tail $spef] leaves $partial drivers partly annotated, so it is not of this layout"
+  }
+  puts "parasitics: [file tail $spef] at [join $corners { and }]"
+}
+
 proc load_stage {name {clock_tree_built 0}} {
   read_timing_views
   read_db $::build_dir/$name.odb
@@ -294,12 +321,11 @@ proc clock_nets {ports} {
 # Repair hold under each fresh mode's constraints, then under the flow's
 # own, which carry the aging derate and leave the scan pins free
 proc repair_hold {margin} {
-  foreach sdc $::env(FRESH_SDCS) {
+  foreach sdc [concat $::env(FRESH_SDCS) [list $::env(FLOW_SDC)]] {
     read_constraints 1 $sdc
+    puts "hold repair under [file tail $sdc]"
     repair_timing -hold -hold_margin $margin
   }
-  read_constraints 1
-  repair_timing -hold -hold_margin $margin
 }
 
 proc net_driver {net} {

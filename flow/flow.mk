@@ -46,13 +46,13 @@ floorplan_inputs = flow/1_floorplan.tcl flow/config/floorplan.tcl flow/pins.tcl 
 power_inputs     = flow/2_power.tcl flow/config/power.tcl $(FLOW_DIR)/1_floorplan.hash
 scan_inputs      = flow/3_scan.tcl flow/config/scan.tcl flow/scan_swap.tcl \
                    flow/scan_stitch.tcl $(FLOW_DIR)/2_power.hash
-place_inputs     = flow/4_place.tcl flow/config/place.tcl $(FLOW_DIR)/3_scan.hash
+place_inputs     = flow/4_place.tcl flow/config/place.tcl flow/macro_ties.tcl $(FLOW_DIR)/3_scan.hash
 cts_inputs       = flow/5_cts.tcl flow/config/cts.tcl $(FLOW_DIR)/4_place.hash
 route_inputs     = flow/6_route.tcl flow/config/route.tcl $(wildcard $(FLOW_HOOKS)/*.tcl) \
                    $(FLOW_DIR)/5_cts.hash
 final_inputs     = flow/6_finish.tcl flow/config/route.tcl flow/config/power.tcl \
                    $(FLOW_DIR)/6_route.hash
-eco_inputs       = flow/7_eco.tcl flow/config/eco.tcl flow/config/route.tcl \
+eco_inputs       = flow/7_eco.tcl flow/config/eco.tcl flow/config/route.tcl flow/write_spef.tcl \
                    $(wildcard $(FLOW_HOOKS)/*.tcl) $(FLOW_DIR)/6_final.hash
 
 # Write a hash file only when its content changes, so that make follows
@@ -98,7 +98,7 @@ $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/6_route.hash | $(FLOW_DIR)/5_cts.odb
 	$(call run_stage,6_route)
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.hash | $(FLOW_DIR)/6_route.odb
 	$(call run_stage,6_finish)
-$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_eco.hash | $(FLOW_DIR)/6_final.odb
+$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_eco.hash | $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef
 	$(call run_stage,7_eco)
 
 # Merge the cells' layout into the final DEF. The register file macros have
@@ -109,6 +109,15 @@ $(FLOW_DIR)/7_eco.gds: $(FLOW_DIR)/7_eco.odb flow/merge_gds.py
 	@DESIGN_TOP=$(DESIGN_TOP) EMPTY_CELLS='$(EMPTY_CELLS)' MERGE_DEF=$(FLOW_DIR)/7_eco.def \
 	  MERGE_GDS=$(FLOW_DIR)/7_eco.gds $(KLAYOUT) -zz -r flow/merge_gds.py \
 	  > $(FLOW_DIR)/logs/7_merge.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/7_merge.log; exit 1; }
+
+# Parasitics of a routed stage from the open extractor, with the rules and
+# cut resistances that sign-off takes, for the ECO and the final reports.
+# The router's own extraction reads about 8% more wire capacitance.
+$(FLOW_DIR)/%.spef: $(FLOW_DIR)/%.odb flow/write_spef.tcl flow/config/design.tcl
+	@echo "extract $(@F)"
+	@SPEF_DEF=$(FLOW_DIR)/$*.def SPEF_OUT=$@ $(OPENROAD) -threads $(FLOW_THREADS) -no_init -exit \
+	  flow/write_spef.tcl > $(FLOW_DIR)/logs/$*_spef.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/$*_spef.log; exit 1; }
+	@test -s $@ || { echo "no parasitics written to $@"; exit 1; }
 
 # Stage targets
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -142,12 +151,14 @@ flow-cts-reports: $(FLOW_DIR)/5_cts.odb
 	-@$(call stage_script,5_cts,REPORT_CORNER=fast,report_clock_tree)
 	-@$(call stage_script,5_cts,REPORT_CORNER=slow,report_transitions)
 
-flow-final-reports: $(FLOW_DIR)/7_eco.odb
+flow-final-reports: export REPORT_SPEF = $(FLOW_DIR)/7_eco.spef
+flow-final-reports: $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco.spef
 	@mkdir -p $(FLOW_DIR)/reports
 	@rm -f $(OWN_CHECKS)
 	@$(call own_check,7_eco,REPORT_SDC=$(AGED_SDC) REPORT_CORNER=slow,report_timing)
 	@$(call own_check,7_eco,REPORT_SDC=$(AGED_SDC) REPORT_CORNER=fast,report_timing)
 	@$(call own_check,7_eco,,report_utilization)
+	-@$(call stage_script,7_eco,ORIGIN_STAGES='3_scan 4_place 5_cts 6_route 6_final',report_cell_origin)
 	@$(call own_check,7_eco,,report_vt_share)
 	@$(call own_check,7_eco,REPORT_CORNER=slow,report_clock_tree)
 	@$(call own_check,7_eco,REPORT_CORNER=fast,report_clock_tree)

@@ -62,8 +62,12 @@ $(HANDOFF_NETLIST): $(HANDOFF_DB) flow/handoff_netlist.tcl flow/handoff_check.tc
 	  || { cat $(HANDOFF_DIR)/logs/netlist_check.txt; rm -f $@; exit 1; }
 	@tail -1 $(HANDOFF_DIR)/logs/netlist_check.txt
 
-$(HANDOFF_SPEF): $(HANDOFF_DB) flow/handoff_spef.tcl $(handoff_common)
-	$(call run_handoff,handoff_spef,spef)
+# The final layout's parasitics from the open extractor, which sign-off
+# reads at every corner too
+$(HANDOFF_SPEF): $(FLOW_DIR)/7_eco.spef $(HANDOFF_DB)
+	@mkdir -p $(@D)
+	@echo "handoff spef"
+	@cp $< $@.part && mv $@.part $@
 
 $(HANDOFF_PINS): $(HANDOFF_DB) flow/handoff_pins.tcl $(handoff_common)
 	$(call run_handoff,handoff_pins,pins)

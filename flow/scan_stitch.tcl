@@ -91,6 +91,40 @@ proc u_order {units} {
   return [concat [lsort -real -decreasing -index 2 $west] [lsort -real -increasing -index 2 $east]]
 }
 
+# Find the clock gate, or the clock port, that a register hangs on
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return ""
+    } elseif {[string match *dbBTerm* $driver]} {
+      return [$driver getName]
+    }
+    set cell [$driver getInst]
+    if {![is_buffer_or_inverter [$cell getMaster]]} {
+      return [$cell getName]
+    }
+    set net [[$cell getFirstInput] getNet]
+  }
+  return ""
+}
+
+# Order a stripe one clock gate after another, each gate's registers in a
+# U of their own. Neighbours under different gates see the skew between the
+# gates' subtrees, and hold repair pads about one cell into each such link.
+proc gate_order {units} {
+  set groups [dict create]
+  foreach unit $units {
+    dict lappend groups [clock_gate_of [lindex $unit 0 0]] $unit
+  }
+  set ordered {}
+  foreach gate [lsort [dict keys $groups]] {
+    lappend ordered {*}[u_order [dict get $groups $gate]]
+  }
+  return $ordered
+}
+
 # Split a list of {item x y} in halves across its wider side until every
 # part holds at most size items
 proc bisect {items size} {
@@ -244,7 +278,7 @@ set listing [open $build_dir/$chain_file w]
 puts $listing "# Scan chains in shift order. Every register drives the next one from QN, so a bit is inverted once per register."
 dict for {chain entry} $chains {
   lassign $entry port stripe
-  set ordered [u_order $stripe]
+  set ordered [gate_order $stripe]
   set flops {}
   foreach unit $ordered {
     lappend flops {*}[lindex $unit 0]

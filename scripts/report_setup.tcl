@@ -4,10 +4,13 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 
 # Load a stage's database, or a DEF over the kit's LEF views, and with
 # timing the stage's constraints and parasitics, at the corner that
-# REPORT_CORNER names alone or at both
+# REPORT_CORNER names alone or at both. A routed stage takes the SPEF that
+# REPORT_SPEF names, or else the router's extraction.
 proc load_report_design {with_timing} {
+  set corners {slow fast}
   if {$with_timing && [info exists ::env(REPORT_CORNER)]} {
     set corner $::env(REPORT_CORNER)
+    set corners [list $corner]
     set ::env(TIMING_ROLE) $corner
     define_corners $corner
     foreach lib $::env([string toupper $corner]_LIBS) {
@@ -33,10 +36,19 @@ proc load_report_design {with_timing} {
     if {[info exists ::env(REPORT_SDC)] && $::env(REPORT_SDC) ne ""} {
       set sdc $::env(REPORT_SDC)
     }
-    read_constraints $built $sdc
-    if {[regexp {^6_} $name]} {
-      extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+    # Read the routed wires ahead of the constraints, as sign-off does, so
+    # that the port delays count from a register chosen on the extracted
+    # clock tree. Estimates go after them, since the constraints reset the
+    # estimates.
+    if {[regexp {^[6-9]_} $name]} {
+      set spef [expr {[info exists ::env(REPORT_SPEF)] ? $::env(REPORT_SPEF) : ""}]
+      if {$spef ne "" && [file rootname [file tail $spef]] ne $name} {
+        error "the parasitics [file tail $spef] are not of $name"
+      }
+      read_routed_parasitics $corners $spef
+      read_constraints $built $sdc
     } else {
+      read_constraints $built $sdc
       estimate_parasitics -placement
     }
   }

@@ -14,6 +14,11 @@ set dont_use_cells {*x1p*_ASAP7_75t_* *xp33_ASAP7_75t_* HB1xp67_ASAP7_75t_* SDF*
 # analysis; these are the extraction rules' values in kohm per micron.
 set grid_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
+# The technology LEF gives the cuts no resistance either. The open extractor
+# takes these, in ohms a cut: the platform's via values for estimates, with
+# V9 as V8.
+set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+
 # Supplies
 set power_net VDD
 set ground_net VSS

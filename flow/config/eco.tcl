@@ -11,15 +11,18 @@ set eco_clock_ladder {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUF
 
 # Repeater for the far macro clock buffers of clock nets that still miss
 # the limit after the ladder, and the distance (Manhattan, um) from the
-# driver beyond which such a buffer counts as far
+# driver beyond which such a buffer counts as far. Beyond the far reach a
+# net gets the repeater even where it meets the limit before the ECO.
 set eco_clock_repeater BUFx12f_ASAP7_75t_L
 set eco_clock_reach 30
+set eco_clock_far_reach 60
 set eco_clock_far_pattern clock_macro_buffer_*
 
-# Timing margins in ps. Setup keeps 15 ps in hand at the slow aged corner,
-# since the flow's extraction has read up to 100 ps apart between runs.
-set eco_setup_margin 15
-set eco_hold_margin 5
+# Timing margins in ps. The ECO reads the parasitics that sign-off
+# extracts, so the margins only cover the nets that it routes again, which
+# are timed on estimates until the final reports extract them.
+set eco_setup_margin 5
+set eco_hold_margin 2
 
 # Rounds of detailed routing that may follow the first one, each after the
 # wires of the nets in violation are taken off
