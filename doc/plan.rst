@@ -49,29 +49,70 @@ rests on them is an estimate.
 Cell and area estimate
 ----------------------
 
-The target is about 49,000 placed standard cells, counted without fill, tap
-and decap cells, plus nine ``fakeregfile_64x64`` macros (1R1W, 64 x 64,
-8.36 x 28.0 um). Because the clock tree and repair add cells after synthesis,
-the synthesized scan netlist is planned at about 42,000 cells.
+The first plan took about 49,000 placed standard cells: a synthesized scan
+netlist of about 42,000 (10,000 flops and 32,000 logic cells, 8,000 um2) and
+5,000 to 9,000 cells of clock tree, hold and slew repair. The registers came
+out nearly right (10,541), but synthesis builds 71,478 logic cells, and the
+layout adds half again. The corrected plan is about 82,000 synthesized and
+about 123,000 placed standard cells, counted without fill, tap and decap
+cells, plus nine ``fakeregfile_64x64`` macros (1R1W, 64 x 64,
+8.36 x 28.0 um).
 
-=========================================  ==========  ==============
-part                                       cells       area (um2)
-=========================================  ==========  ==============
-scan flops (``SDFHx1``, 0.3645 um2 each)   10,000      3,650
-logic (ports, muxes, compares, queues)     32,000      4,350
-synthesized scan netlist                   42,000      8,000
-clock tree, hold and slew repair           5,000 to    about 600 to
-                                           9,000       1,100
-placed standard cells                      about
-                                           49,000
-nine macros (9 x 234.1 um2)                            2,107
-=========================================  ==========  ==============
+The unit rows come from ``make synth-units``, which synthesizes each unit
+alone with the block's libraries, cell restrictions and leakage price, a
+1111 ps clock at the aged slow corner and the top's parameters (a 4-line
+result cache, one queue for each ``BANK``), every port given the whole
+cycle. The growth rows come from the cell origin report of run 11.
 
-About 10,000 flops follow from the stores: the ARF (2,048), the write queues
-(about 2,500), the entry bits (about 1,900), the operand capture and output
-registers (about 1,100), the fill stage (288), the result cache (about 600),
-the alias table (288) and the pipeline, writeback and retirement registers.
-The first synthesis replaces this table.
+=============================================  ==========  =========  ==========
+part                                           cells       registers  area (um2)
+=============================================  ==========  =========  ==========
+``u_arf``                                      20,895      2,048      2,273.0
+``g_bank[0..3].u_queue``                       14,652      2,460      1,774.7
+``u_operand``                                  13,618      1,467      1,481.0
+``u_status``                                   9,679       2,112      1,214.4
+``u_rename``                                   8,484       608        862.5
+``u_writeback``                                3,904       342        397.9
+``u_result_cache`` (4 lines)                   3,865       590        440.6
+``u_retire``                                   3,112       175        295.6
+``u_csr``                                      845         239        115.4
+``u_fill``                                     609         288        99.4
+``u_dispatch``                                 470         155        68.3
+``u_apb``                                      187         53         24.7
+two reset synchronizers                        10          4          1.6
+nine macro wrappers (a tie cell each)          9           0          0.4
+flat synthesis less the sum of the units       1,680       0          91.9
+synthesized netlist                            82,019      10,541     9,141.4
+synthesized cells removed by the layout        -2,869
+placement repair for slew and timing           31,402
+slew and load repair after placement           638
+setup repair after the clock tree              7,012
+hold repair                                    1,726
+clock tree                                     690
+port buffers                                   1,426
+tie cells and their buffers                    87
+scan enable tree                               379
+placed standard cells                          122,510
+nine macros (9 x 234.1 um2)                                           2,106.7
+=============================================  ==========  =========  ==========
+
+Flat synthesis holds the same registers as the units but 1,680 more cells,
+because a path that crosses units must fit one cycle in the flat netlist. The
+selection logic makes the difference against the first plan. The
+architectural file alone takes 18,847 logic cells for its eight read and four
+write ports, and the write queues, the operand path, the entry status and the
+alias table take 7,500 to 12,200 each. These are small cells, so the
+synthesized area is only 14% above the estimate of 8,000 um2 while the count
+is twice the estimate.
+
+Placement repair is the largest growth. It buffers about 16,000 nets for the
+100 ps transition limit and for timing. Most take one buffer straight behind a
+small synthesized gate, and the 256-load entry selects take 40 to 50 buffers
+each. Run 11 keeps the smallest buffers and inverters out of that repair,
+orders each scan chain one clock gate after another, and ties the constant
+macro inputs through one tie cell a macro and value. Together they took the
+count from 130,945 (run 10) to 122,510. The pending list carries the miss
+against the first plan's 49,000.
 
 Core outline
 ------------

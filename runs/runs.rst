@@ -105,5 +105,14 @@ sign-off. Each run has its record beside this table.
      - 7.5
      - 0
      - 0 router violations
-     - 82,028 / 130,945
+     - 82,019 / 130,945
      - trunks by via stacks under a spacing rule, 1.5 um macro straps
+   * - 11
+     - GDS; structure, slack, electrical, power and IR drop only
+     - +69.4 (sign-off)
+     - 0
+     - 5.9
+     - 0
+     - 0 router violations
+     - 82,019 / 122,510
+     - cells by origin; small buffers barred, scan by clock gate, macro ties; open extractor in the flow
