@@ -1,9 +1,8 @@
 Yampa-ROB integration
 =====================
 
-Yampa-ROB is a flat hard block of 191.8 x 137.2 um (run 08) that you place
-once for every application core, twelve times in the
-SoC. It sits between the core's dispatch and issue logic on its west side,
+Yampa-ROB is a flat hard block of 191.8 x 137.2 um that you place once for
+every application core, twelve times in the SoC. It sits between the core's dispatch and issue logic on its west side,
 the execution units' writeback buses on its east side, and the load-store
 unit's L2 fill bus, which passes through it from south to north. The port
 behaviour is specified in the Yampa-ROB interface page, and the floorplan and
@@ -21,14 +20,39 @@ south       ``fill_in``
 north       ``fill_out``, APB with ``pclk`` and ``presetn``, test
 ==========  ===========================================================
 
-Along each edge the pins are grouped by interface and, inside an interface,
-lane by lane with the bits of one lane together in bit order. On the west
-edge dispatch is at the top, the operands with ``clk`` and ``rst_n`` at mid
-height, and retirement at the bottom. On the east edge the writeback lanes go
-0 to 3, followed by the credits. ``fill_out`` sits directly over ``fill_in``,
-in the same x range, so the fill bus can run straight through the block. You
-should order your own pins to match, so that no lane crosses another between
-the blocks. The pin order file gives every pin's edge, layer and position.
+Along each edge the pins are grouped by interface, inside an interface port
+by port, and inside a port lane by lane with the bits of one lane together
+in bit order. On the west edge retirement is at the bottom, the operands
+with ``clk`` (y 68.6 um, on M6) in the middle, dispatch above them, and
+``rst_n`` at the top end. On the east edge the writeback lanes go 0 to 3,
+followed by the credits. The north edge carries the scan chains, with
+``scan_en`` and ``test_mode`` among them, then ``pclk``, ``presetn`` and APB,
+then ``fill_out``. ``fill_out`` sits directly over ``fill_in`` (x 163.6 to
+187.6 um), so the fill bus can run straight through the block. You should
+order your own pins to match, so that no lane crosses another between the
+blocks.
+
+The pin order file (``yampa_rob_pins.csv``, built by ``make pins``) gives
+one line for each of the 1,757 signal pins:
+
+============  ====================================================
+column        contents
+============  ====================================================
+edge          ``west``, ``east``, ``north`` or ``south``
+order         position along the edge from 0, from the south end on
+              the west and east edges and from the west end on the
+              north and south edges
+position_um   pin centre along the edge (y on west and east, x on
+              north and south)
+layer         pin layer (M4 on west and east, M5 and M7 on north
+              and south, M6 for ``clk``)
+interface     ``core``, ``dispatch``, ``operands``, ``retirement``,
+              ``writeback``, ``credits``, ``fill``, ``apb``, ``test``
+lane          slot, operand, bus, bank or chain, empty for ports
+              without lanes
+port          port and bit
+x_um, y_um    pin centre
+============  ====================================================
 
 Signals use M2 to M7 and the power mesh uses M8 and M9, so the abstract blocks
 every layer over the core, and no SoC routing passes over the block. Supply
@@ -44,14 +68,29 @@ clock          period   notes
 ``pclk``       10 ns    APB clock, asynchronous to ``clk``
 =============  =======  ==================================================
 
-The block's own tree takes ``clk`` from its pin to about 10,000 flops with a
-planned insertion delay of 350 ps and skew of 80 ps. The Liberty model
-carries that insertion, and the port delays count from the mean clock arrival
-at the port registers, so you balance your tree to the block's pin using the
-model's latency.
+The block's own tree takes ``clk`` from its pin to 10,541 flops and the 18
+macro clock pins. The Liberty models carry its latency as clock tree arcs at
+library delay (run 11):
+
+===========  =====================  ===================
+corner       ``clk`` (ps)           ``pclk`` (ps)
+===========  =====================  ===================
+slow         241 to 304             48 to 52
+fast         148 to 185             30 to 33
+===========  =====================  ===================
+
+The largest ``clk`` figure is at a macro clock pin. The port delays count
+from the clock arrival at the port register nearest the mean arrival of the
+block's registers, so you balance your tree to the block's ``clk`` pin using
+the model's latency, and the port budgets below then hold as stated.
 
 ``rst_n`` and ``presetn`` are active low and may assert asynchronously. Each
-is synchronized inside the block. Hold ``rst_n`` low for at least four
+is synchronized inside the block by two registers. The block bounds each
+reset's path from its pin to its synchronizer at one period of its own clock
+(1111 ps and 10 ns), and uses 85 ps of ``rst_n``'s bound and 88 ps of
+``presetn``'s at the slow aged corner (run 11). The models give the two
+pins their capacitance and no timing arc, so you time them as asynchronous
+inputs in your own reset tree. Hold ``rst_n`` low for at least four
 ``clk`` cycles. Either reset may come alone, in mid-traffic, and the interface
 page states what each one clears. While the core is in reset, ``disp_ready``
 is low, writebacks are ignored, and an APB access to a core register ends
@@ -109,38 +148,89 @@ ports                  direction    budget
 Every input is characterized with a ``BUFx4_ASAP7_75t_L`` driver and every
 output with a 5 fF load. The minimum delay is 0 on every port.
 
+Supply
+------
+
+``VDD`` and ``VSS`` are M9 straps, 2 um wide at a 10 um pitch, alternating
+every 5 um. The drop analysis of the block, in the flow and at sign-off,
+assumes that the package feeds it through bumps in a 40 um checkerboard
+centred on the block, the rails alternating every 20 um along a row and from
+row to row, each bump with a 16 um square pad that lands on the M9 straps of
+its rail under it along the pad's whole height. Each pad covers two straps
+of its rail, and the analysis feeds them at a point every 2 um over the pad
+(432 points). Your grid and bumps must give at least that feed, or the
+block's drop figures (VDD 1.8 %, VSS 1.6 % of the 3 % limit at the fast
+corner in run 11) no longer hold. The SoC grid's own drop to the block's
+pins comes on top.
+
 Hand-off views
 --------------
 
-Each view is built by its own ``make`` target into the build tree, and
-``make handoff`` builds them all from the final routed database. Target and
-file names follow the top module and are confirmed with the flow owners
-before the first release.
+``make handoff`` builds every view from the final routed database into
+``build/handoff``, and each view also has its own target. The LEF, the four
+Liberty models and the pin order are kept in the repository under ``views/``
+(``make views-update`` copies them there), and sign-off proves them equal to
+a fresh build. The GDS, netlist, SPEF and constraints are built, never
+committed.
 
-===================  ====================  ==================================
-view                 target                contents
-===================  ====================  ==================================
-GDS                  ``make gds``          merged layout with the kit's
-                                           cells; the macros are the kit's
-                                           abstract models
-LEF                  ``make lef``          outline, pins, obstructions M1 to
-                                           M9, supply pins on M9
-Liberty              ``make liberty``      timing models for ``func`` and
-                                           ``func_aged`` at the slow corner
-                                           and for the fast corner fresh and
-                                           aged, the aged model with the 5%
-                                           aging derate
-netlist              ``make netlist``      routed, scan-stitched Verilog,
-                                           with the macros as black boxes
-SPEF                 ``make spef``         parasitics of the routed block for
-                                           each extraction corner
-SDC                  ``make sdc``          constraints for ``func``,
-                                           ``func_aged``, ``shift`` and
-                                           ``shift_aged``
-pin order            ``make pins``         each pin's edge, layer, order and
-                                           position, for the neighbours
-===================  ====================  ==================================
+=========  ===================  ===========================================
+view       target               files in ``build/handoff``
+=========  ===================  ===========================================
+GDS        ``make gds``         ``yampa_rob.gds``, merged with the kit's
+                                cells; the macros stay the kit's abstract
+                                models
+LEF        ``make lef``         ``yampa_rob.lef``: outline, every signal
+                                pin on its edge and layer, obstructions on
+                                M1 to M9, ``VDD`` and ``VSS`` on M9
+Liberty    ``make liberty``     ``yampa_rob_func_slow.lib``,
+                                ``yampa_rob_func_aged_slow.lib``,
+                                ``yampa_rob_func_fast.lib``,
+                                ``yampa_rob_func_aged_fast.lib``
+netlist    ``make netlist``     ``yampa_rob.v``: routed and scan-stitched,
+                                without fill and tap cells, the macros as
+                                instances without a body
+SPEF       ``make spef``        ``yampa_rob.spef``: the one extraction
+                                corner of the kit's rules, which sign-off
+                                reads at every corner
+SDC        ``make sdc``         ``yampa_rob_MODE_CORNER.sdc`` for ``func``,
+                                ``func_aged``, ``shift`` and
+                                ``shift_aged`` at ``slow`` and ``fast``
+pin order  ``make pins``        ``yampa_rob_pins.csv``
+=========  ===================  ===========================================
 
-The macros have only a typical timing view. Their delays are derated by 10%,
-so every timing figure that passes through a macro, in the Liberty model
-too, is an estimate.
+Each Liberty model is written in a session of its own with one corner's
+libraries loaded, from the mode's constraints and the final layout's
+parasitics, without a driving cell on the clock pins. Setup, hold and the
+minimum period carry the mode's derates, including the 5 % aging derate of
+``func_aged``. The clock-to-output and clock tree arcs are at library delay
+in all four models, so you apply your own derates to them as to any cell.
+``make check-models`` times the block at each model's corner and mode and
+compares it with the model, port group by port group, within 3 ps. The
+tolerance covers the ideal input ramp that a model assumes where the block
+is timed through a ``BUFx4_ASAP7_75t_L`` on each input. Every model passed in
+run 11, the largest difference 2.1 ps.
+
+The SDC files are each mode's constraints read on the routed block and
+written out again, so they need none of the project's constraint scripts.
+Times are in ps and loads in fF. Each port delay names the register that it
+counts from.
+
+Scan and test
+-------------
+
+In function ``scan_en`` and ``test_mode`` are 0. ``test_mode`` high makes both
+resets follow their pins, and ``scan_en`` high enables every clock gate and
+shifts the chains. There are 16 chains, ``scan_in[k]`` to ``scan_out[k]``, 15
+on ``clk`` and chain 15 on ``pclk``, with 10,541 registers in all. Every
+register drives the next from an inverting output, so a bit is inverted once
+for each register it passes. Shift runs at 10 ns on both clocks.
+
+Estimates
+---------
+
+The register file macros have only a typical timing view. Their delays take
+a further 10 % derate, so every timing figure that passes through a macro is
+an estimate: the worst ``clk`` latency in the models, which ends at a macro
+clock pin, and the minimum period. No port path passes through a macro. The
+macros' power is their Liberty power and 3 mW each that sign-off adds, so
+the power and drop figures are estimates too.

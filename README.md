@@ -10,7 +10,10 @@ fill bus through one register stage. The block is hardened flat on ASAP7 at
 900 MHz (SS, 0.63 V, 100 C) as `yampa_rob`, with nine 64 x 64 1R1W register
 file macros, and is placed twelve times in the SoC.
 
-![Routed layout of run 08 with the supply wires left out: west band with the rename, ARF and operand logic, the two macro columns, the east band with the fill channel and its fence](doc/layout.png)
+![Floorplan of run 11: the placed cells coloured by the unit they belong to (a cell without a unit in its name takes the unit of most of its neighbours in the netlist), the destination macro at the top of the west band, the operand and retirement macro columns with the logic band between them, and the east band with the fill channel and its fence](doc/floorplan.png)
+
+The routed layout of run 11, with the supply wires left out, is in
+`doc/layout.png`.
 
 **Sign-off state.** Sign-off run 09 (`runs/09-signoff-record.rst`) ended
 with SIGNOFF PASS: 28 checks passed, and the rest do not apply. The
