@@ -177,8 +177,8 @@ handles.
      - None needed, because each capture register takes the hit in the first
        D2 cycle and keeps it for the rest of the hold.
      - bench run ``+test=hold,cachehold``: 48 held groups whose hit line is
-       replaced during the hold, every value checked; with 8 and 16 lines
-       (not in the regression) 41 and 20 of the 48 are replaced
+       replaced during the hold, every value checked; ``make bench-cache``
+       at 8 and 16 lines replaces 35 and 20 of them
    * - R16
      - Credits of operations killed by a flush are lost or counted twice. The
        scheduler spends a credit when it issues, and a killed operation that

@@ -472,6 +472,8 @@ random traffic                            bank conflicts of two to four reads,
 resets                                    each reset alone in mid-traffic,
                                           and an access in the first cycle
                                           after it ends
+the bench at 4, 8 and 16 cache lines      every run passes with the model
+(``make bench-cache``)                    sized from the block's own cache
 scan shift simulation                     every chain flushed end to end
 four-state simulation                     no unknown control output after
                                           reset
@@ -482,7 +484,11 @@ first clock tree                          skew, insertion, gate depth, clock
                                           wire per layer
 sign-off                                  timing in every mode fresh and
                                           aged, hold at the fast corner fresh
-                                          and aged, IR drop, DRC and LVS
+                                          and aged, IR drop, DRC and LVS,
+                                          the committed views equal to a
+                                          rebuild
+timing models (``make check-models``)     each Liberty model within 3 ps of
+                                          the block, port group by port group
 ========================================  ===================================
 
 CI holds the placed design to this plan (utilization, keep-outs, pin sides,
