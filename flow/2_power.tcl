@@ -36,7 +36,8 @@ define_pdn_grid -name macros -macro -cells $macro_master -voltage_domains CORE \
 add_pdn_stripe -grid macros -layer M5 -width $macro_m5_width -pitch $m5_pitch -offset $m5_offset \
   -spacing [expr {$m5_pitch / 2.0 - $macro_m5_width}]
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $upper_cut_pitch -max_rows $macro_stack_rows
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $upper_cut_pitch -max_rows $macro_stack_rows \
+  -max_columns $macro_stack_columns
 
 pdngen -failed_via_report $report_dir/2_power_failed_vias.rpt
 

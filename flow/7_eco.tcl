@@ -90,11 +90,11 @@ foreach name [dict keys $clock_drivers] {
   puts "clock driver $name: $master to $larger"
 }
 
-# Put a repeater before the far macro clock buffers of each clock net whose
-# sinks still miss the limit, since a larger driver cannot mend a long net.
-# The clock tree stage hangs them on tree buffers up to 75 um away. Tree
-# buffers and sinks within eco_clock_reach of the driver stay on it, so
-# that the registers' latency holds and only the macros are clocked later.
+# Give a repeater of their own to the far macro clock buffers of each clock
+# net whose sinks still miss the limit, since a larger driver cannot mend a
+# long net. The clock tree stage hangs them on tree buffers up to 75 um
+# away. Tree buffers and sinks within eco_clock_reach of the driver stay on
+# it, so that the registers' latency holds.
 set long_nets [dict create]
 tee -variable slews -quiet {report_check_types -max_slew -violators -digits 1}
 foreach line [split $slews "\n"] {
@@ -140,8 +140,8 @@ foreach name [dict keys $long_nets] {
     continue
   }
   set far {}
-  set x 0.0
-  set y 0.0
+  set far_x 0.0
+  set far_y 0.0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
@@ -150,19 +150,44 @@ foreach name [dict keys $long_nets] {
     if {[string match $eco_clock_far_pattern [[$iterm getInst] getName]]
         && abs($pin_x - [lindex $driver 0]) + abs($pin_y - [lindex $driver 1]) > $eco_clock_reach} {
       lappend far [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-      set x [expr {$x + $pin_x}]
-      set y [expr {$y + $pin_y}]
+      set far_x [expr {$far_x + $pin_x}]
+      set far_y [expr {$far_y + $pin_y}]
     }
   }
   if {$far eq {}} {
     puts "clock net $name misses the limit with no macro clock buffer beyond $eco_clock_reach um"
     continue
   }
-  set x [expr {$x / [llength $far]}]
-  set y [expr {$y / [llength $far]}]
-  insert_buffer -buffer_cell $eco_clock_repeater -load_pins [get_pins $far] -location [list $x $y] \
-    -buffer_name eco_clock_repeater_$repeaters -net_name eco_clock_net_$repeaters
-  puts [format "clock repeater %d on %s before %s at %.1f %.1f" $repeaters $name $far $x $y]
+
+  # Feed the far buffers from a repeater in parallel with the driver, on
+  # the driver's own input net, half way from the driver to the buffers. In
+  # series behind the driver the repeater clocked the macros one stage late
+  # (80.6 ps of skew in a trial), and beside the driver it left 66 ps at the
+  # far buffers.
+  set driver_inst ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver_inst [$iterm getInst]
+    }
+  }
+  set feed [[$driver_inst getFirstInput] getNet]
+  set repeater [odb::dbInst_create [block] [[ord::get_db] findMaster $eco_clock_repeater] \
+    eco_clock_repeater_$repeaters]
+  set branch [odb::dbNet_create [block] eco_clock_net_$repeaters]
+  $branch setSigType CLOCK
+  set x [expr {([lindex $driver 0] + $far_x / [llength $far]) / 2.0}]
+  set y [expr {([lindex $driver 1] + $far_y / [llength $far]) / 2.0}]
+  $repeater setLocation [dbu $x] [dbu $y]
+  $repeater setPlacementStatus PLACED
+  [$repeater getFirstInput] connect $feed
+  [$repeater getFirstOutput] connect $branch
+  foreach pin $far {
+    set iterm [[block] findITerm $pin]
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  puts [format "clock repeater %d beside %s on %s at %.1f %.1f, before %s" $repeaters \
+    [$driver_inst getName] [$feed getName] $x $y $far]
   incr repeaters
 }
 

@@ -27,6 +27,11 @@ set m6_stack_columns 4
 set macro_m5_width 1.5
 set macro_stack_rows 4
 
+# The stacks on the wide straps keep to five columns of cuts, because their
+# M7 pads may be at most 0.64 um wide (M7.W.2). With all thirteen columns
+# the macros alone dropped 10.5 mV, with five 13.4 mV.
+set macro_stack_columns 5
+
 # Main mesh, block pins on M9. The M9 pitch is a quarter of the bump pitch,
 # so that every bump of either rail sits alike over its straps, and the
 # offset puts two straps of the bump's rail under each 16 um pad, 2.5 um and
