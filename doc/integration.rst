@@ -70,25 +70,25 @@ clock          period   notes
 
 The block's own tree takes ``clk`` from its pin to 10,541 flops and the 18
 macro clock pins. The Liberty models carry its latency as clock tree arcs at
-library delay (run 11):
+library delay (run 12):
 
 ===========  =====================  ===================
 corner       ``clk`` (ps)           ``pclk`` (ps)
 ===========  =====================  ===================
-slow         241 to 304             48 to 52
-fast         148 to 185             30 to 33
+slow         241 to 288             47 to 50
+fast         144 to 180             29 to 31
 ===========  =====================  ===================
 
-The largest ``clk`` figure is at a macro clock pin. The port delays count
-from the clock arrival at the port register nearest the mean arrival of the
-block's registers, so you balance your tree to the block's ``clk`` pin using
+At the fast corner the largest ``clk`` figure is at a macro clock pin. The
+port delays count from the clock arrival at the port register nearest the
+mean arrival of the block's registers, so you balance your tree to the block's ``clk`` pin using
 the model's latency, and the port budgets below then hold as stated.
 
 ``rst_n`` and ``presetn`` are active low and may assert asynchronously. Each
 is synchronized inside the block by two registers. The block bounds each
 reset's path from its pin to its synchronizer at one period of its own clock
-(1111 ps and 10 ns), and uses 85 ps of ``rst_n``'s bound and 88 ps of
-``presetn``'s at the slow aged corner (run 11). The models give the two
+(1111 ps and 10 ns), and uses 82 ps of ``rst_n``'s bound and 80 ps of
+``presetn``'s at the slow aged corner (run 12). The models give the two
 pins their capacitance and no timing arc, so you time them as asynchronous
 inputs in your own reset tree. Hold ``rst_n`` low for at least four
 ``clk`` cycles. Either reset may come alone, in mid-traffic, and the interface
@@ -159,8 +159,8 @@ row to row, each bump with a 16 um square pad that lands on the M9 straps of
 its rail under it along the pad's whole height. Each pad covers two straps
 of its rail, and the analysis feeds them at a point every 2 um over the pad
 (432 points). Your grid and bumps must give at least that feed, or the
-block's drop figures (VDD 1.8 %, VSS 1.6 % of the 3 % limit at the fast
-corner in run 11) no longer hold. The SoC grid's own drop to the block's
+block's drop figures (VDD 2.17 %, VSS 2.04 % of the 3 % limit at the
+fast corner in run 12) no longer hold. The SoC grid's own drop to the block's
 pins comes on top.
 
 Hand-off views
@@ -208,7 +208,7 @@ in all four models, so you apply your own derates to them as to any cell.
 compares it with the model, port group by port group, within 3 ps. The
 tolerance covers the ideal input ramp that a model assumes where the block
 is timed through a ``BUFx4_ASAP7_75t_L`` on each input. Every model passed in
-run 11, the largest difference 2.1 ps.
+run 12, the largest difference 2.2 ps.
 
 The SDC files are each mode's constraints read on the routed block and
 written out again, so they need none of the project's constraint scripts.
@@ -230,7 +230,7 @@ Estimates
 
 The register file macros have only a typical timing view. Their delays take
 a further 10 % derate, so every timing figure that passes through a macro is
-an estimate: the worst ``clk`` latency in the models, which ends at a macro
-clock pin, and the minimum period. No port path passes through a macro. The
+an estimate: the worst ``clk`` latency of the fast models, which ends at a
+macro clock pin, and the minimum period. No port path passes through a macro. The
 macros' power is their Liberty power and 3 mW each that sign-off adds, so
 the power and drop figures are estimates too.

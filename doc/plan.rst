@@ -111,8 +111,9 @@ small synthesized gate, and the 256-load entry selects take 40 to 50 buffers
 each. Run 11 keeps the smallest buffers and inverters out of that repair,
 orders each scan chain one clock gate after another, and ties the constant
 macro inputs through one tie cell a macro and value. Together they took the
-count from 130,945 (run 10) to 122,510. The pending list carries the miss
-against the first plan's 49,000.
+count from 130,945 (run 10) to 122,510. The narrower macro stacks of run 12
+moved the placement, and the released layout holds 123,093. The pending
+list carries the miss against the first plan's 49,000.
 
 Core outline
 ------------
@@ -429,9 +430,10 @@ macro's M4 stripes reach the grid only through the M5 straps over it. With
 straps of 0.504 um the destination macro, at the top of the west band and
 20 um above the last row of bumps, dropped 19.9 mV (2.84%) in run 08. The
 straps over the macros are now 1.5 um wide. Their stacks keep four rows of
-cuts, so the M6 tracks across the columns stay as free as before. With the
-macros alone the flow's analysis then drops 10.5 mV in place of 20 mV, and
-sign-off reads 1.76% on VDD and 1.64% on VSS on the layout of run 10. The
+cuts, so the M6 tracks across the columns stay as free as before, and five
+columns, because an M7 pad may be at most 0.64 um wide (M7.W.2). With the
+macros alone the flow's analysis then drops 13.4 mV in place of 20 mV, and
+sign-off reads 2.17% on VDD and 2.04% on VSS on the layout of run 12. The
 flow's own drop check gives every macro the same 8 mW.
 
 Result cache size

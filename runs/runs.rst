@@ -116,3 +116,12 @@ sign-off. Each run has its record beside this table.
      - 0 router violations
      - 82,019 / 122,510
      - cells by origin; small buffers barred, scan by clock gate, macro ties; open extractor in the flow
+   * - 12
+     - release 1.0: ``make signoff`` from a clean checkout, ``--record``
+     - +70.4 (sign-off)
+     - 0
+     - 6.5
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 82,019 / 123,093
+     - SIGNOFF PASS, 29 checks; own checks miss the placed cell count only
