@@ -81,8 +81,9 @@ fast         144 to 180             29 to 31
 
 At the fast corner the largest ``clk`` figure is at a macro clock pin. The
 port delays count from the clock arrival at the port register nearest the
-mean arrival of the block's registers, so you balance your tree to the block's ``clk`` pin using
-the model's latency, and the port budgets below then hold as stated.
+mean arrival of the block's registers, so you balance your tree to the
+block's ``clk`` pin using the model's latency, and the port budgets below
+then hold as stated.
 
 ``rst_n`` and ``presetn`` are active low and may assert asynchronously. Each
 is synchronized inside the block by two registers. The block bounds each
