@@ -97,6 +97,7 @@ drop VDD / VSS                           2.84 / 2.63 %    2.17 / 2.04 %
 power on the workload                    108.4 mW         108.4 mW
 clock skew / insertion, slow (own)       68.0 / 296 ps    60.0 / 300 ps
 trunk wire off M5 and M6 (own)           8.2 um           0
+trunk nets with the spacing rule         0 of 159         171 of 171
 placed cells (own)                       130,228          123,093
 timing models against the block          -                within 2.2 ps
 flow's setup against sign-off's          -18.1 ps         +0.2 ps

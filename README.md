@@ -73,7 +73,7 @@ typical-only Liberty view and are estimates.
 | uncertainty, port budgets, drivers, loads | as the limits give | sign-off's sdc check passes | yes |
 | clock skew / insertion | 80 ps / 350 ps | 60.0 ps / 300 ps at the slow corner (own report) | yes |
 | transition, data / clock | 100 ps / 60 ps | worst data pin 91.9 ps, and no pin within 8.1 ps of its limit (sign-off) | yes |
-| clock trunk layers | M5 and M6 above the last buffer level | no trunk wire off them; 2,178 pin access pieces (33.5 um), as the plan defines them | yes |
+| clock trunk layers | M5 and M6 above the last buffer level | no trunk wire off them, all 171 trunk nets under the doubled spacing rule; 2,178 pin access pieces (33.5 um), as the plan defines them | yes |
 | static IR drop | 3 % per rail | VDD 2.17 %, VSS 2.04 %, fed at the bump pads' contacts | yes |
 | routing layers | signals M1 to M7, M8 and M9 power | routing check passes, 0 violations | yes |
 | DRC, LVS | no class beyond a stock block's | pass | yes |
