@@ -46,3 +46,19 @@ check-models:
 	@$(foreach view,$(MODEL_VIEWS),$(call model_check,$(view),$(MODEL_CHECKS));)
 	@echo "timing models:"; cat $(MODEL_CHECKS)
 	@test $$(grep -c '^PASS' $(MODEL_CHECKS)) -eq $(words $(MODEL_VIEWS))
+
+# The transition check has to fail on a layout made bad on purpose, here
+# the final layout with its most loaded data buffer made the weakest
+TRANSITION_BAD_DIR ?= $(CHECKS_DIR)/transitions_bad
+.PHONY: check-transitions-fails
+check-transitions-fails:
+	@mkdir -p $(TRANSITION_BAD_DIR)/reports
+	@STAGE_DB=$(FLOW_DIR)/7_eco.odb BAD_DB=$(TRANSITION_BAD_DIR)/weak_driver.odb \
+	  $(PNR) -exit scripts/weaken_driver.tcl > $(TRANSITION_BAD_DIR)/weaken.log 2>&1 || { tail -5 $(TRANSITION_BAD_DIR)/weaken.log; exit 1; }
+	@grep '^weakened' $(TRANSITION_BAD_DIR)/weaken.log
+	@if env FLOW_DIR=$(TRANSITION_BAD_DIR) STAGE_DB=$(TRANSITION_BAD_DIR)/weak_driver.odb REPORT_CORNER=slow \
+	  $(PNR) -exit scripts/report_transitions.tcl > $(TRANSITION_BAD_DIR)/report.log 2>&1; then \
+	  echo "FAIL: the transition check passed the weakened layout"; exit 1; fi
+	@grep -E '^CHECK (PASS|FAIL)' $(TRANSITION_BAD_DIR)/report.log || { echo "FAIL: the transition check stopped without a result"; tail -5 $(TRANSITION_BAD_DIR)/report.log; exit 1; }
+	@grep -q '^CHECK FAIL' $(TRANSITION_BAD_DIR)/report.log
+	@echo "the transition check failed on the weakened layout, as it must"
