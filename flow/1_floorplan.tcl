@@ -31,15 +31,10 @@ foreach inst [[block] getInsts] {
 }
 puts [format "scan netlist: %d cells, %.1f um2 of cells, %.1f um2 of macros" $cell_count $cell_area $macro_area]
 
-# Size the outline: die width over height is outline_aspect, and the core
-# inside the margins holds the cells and macros at the target utilization.
-set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
+# Take the core that was frozen with the outline at RTL freeze, inside the
+# margins
 set m $core_margin
-set a $outline_aspect
-set half_b [expr {$m * ($a + 1.0)}]
-set die_height [expr {($half_b + sqrt($half_b * $half_b - $a * (4.0 * $m * $m - $core_target))) / $a}]
-set core_height [expr {ceil(($die_height - 2.0 * $m) / 0.54) * 0.54}]
-set core_width [expr {ceil(($core_target / $core_height) / $macro_grid_x) * $macro_grid_x}]
+lassign $frozen_core core_width core_height
 set die_width [expr {$core_width + 2.0 * $m}]
 set die_height [expr {$core_height + 2.0 * $m}]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]

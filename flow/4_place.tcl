@@ -8,18 +8,40 @@ set_layers
 # Tie the constant macro inputs through one tree a macro and value
 source $flow_dir/macro_ties.tcl
 
-# Keep the smallest buffers out of placement repair
+# Keep the small buffers out of placement repair
 set_dont_use $place_repair_dont_use
 
-# Place for timing and routability
-set_placement_padding -global -left $place_padding -right $place_padding
-global_placement -timing_driven -routability_driven -density $place_density
-
-# Let repair size the scan enable tree from here on. Held, the tree kept
-# its buffers while repair added its own around them, and more nets ended
-# over the slew limit after routing.
+# Take every RVT cell to its LVT twin. The twin drives about 15% harder on
+# the same footprint, so more nets meet the 100 ps limit without a buffer.
+set swapped 0
 foreach inst [[block] getInsts] {
-  if {[string match scan_enable_tree_* [$inst getName]]} {
+  if {[$inst isDoNotTouch]} {
+    continue
+  }
+  if {[regsub {_ASAP7_75t_R$} [[$inst getMaster] getName] {_ASAP7_75t_L} twin]} {
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+    incr swapped
+  }
+}
+puts "threshold: $swapped cells from RVT to LVT"
+
+# Take out the buffers of synthesis, which built its fan-out trees of
+# BUFx2 for loads without wires. Repair put 4,900 buffers behind them
+# after placement, and builds whole trees of its own with fewer.
+remove_buffers
+
+# Place for timing and routability. The placer's own repair passes are not
+# kept: they rebuffered every net at overflows of 0.3 and 0.18, where the
+# wires are still far from their final length, and added 36,000 buffers.
+set_placement_padding -global -left $place_padding -right $place_padding
+global_placement -timing_driven -routability_driven -density $place_density \
+  -keep_resize_below_overflow 0
+
+# Let repair size the scan enable tree and the scan output buffers from
+# here on. Held, the tree kept its buffers while repair added its own
+# around them, and more nets ended over the slew limit after routing.
+foreach inst [[block] getInsts] {
+  if {[regexp {^scan_(enable_tree|out_buffer)_} [$inst getName]]} {
     $inst setDoNotTouch 0
   }
 }
@@ -32,9 +54,48 @@ foreach blockage [[block] getBlockages] {
   }
 }
 
-# Buffer the ports and repair slew, load and fanout
+# Buffer every input at its pin, so that the neighbour drives one small
+# load and the timing models hold. Without these buffers the models missed
+# the block by up to 25 ps on inputs that are read far apart. The buffers
+# keep their size: hold repair made one a delay cell, whose delay follows
+# the input ramp, and the models then missed by 18 ps.
 estimate_parasitics -placement
-buffer_ports -inputs -outputs -buffer_cell $port_buffer
+unset_dont_use $input_port_buffer
+buffer_ports -inputs -buffer_cell $input_port_buffer
+set_dont_use $input_port_buffer
+foreach inst [[block] getInsts] {
+  if {[regexp {^input[0-9]+$} [$inst getName]] && [[$inst getMaster] getName] eq $input_port_buffer} {
+    $inst setDoNotTouch 1
+  }
+}
+
+# Size the scan flops for their loads. Repair may not use the scan flops,
+# which only the scan swap puts in, so it buffered every flop whose load
+# an SDFHx1 cannot drive within 100 ps (about 6 fF).
+set sized 0
+set over 0
+foreach inst [get_cells -filter "ref_name =~ SDFHx*"] {
+  set output [get_pins -of_objects $inst -filter "direction == output"]
+  if {[get_property $output slew_max] <= $flop_slew_target} {
+    continue
+  }
+  regexp {^SDFH(x[0-9])_ASAP7_75t_(L|R|SL)$} [get_property $inst ref_name] -> size flavour
+  foreach step [lrange $flop_ladder [expr {[lsearch $flop_ladder $size] + 1}] end] {
+    replace_cell $inst SDFH${step}_ASAP7_75t_$flavour
+    if {[get_property $output slew_max] <= $flop_slew_target} {
+      break
+    }
+  }
+  incr sized
+  if {[get_property $output slew_max] > $flop_slew_target} {
+    incr over
+  }
+}
+puts "flop sizing: $sized flops sized up, $over still over $flop_slew_target ps"
+
+# Size the other drivers for their loads, then repair slew, load and
+# fanout
+run_hook size_drivers
 repair_design -max_utilization $repair_max_utilization
 
 # Legalize, improve, and repair once more what the moves broke

@@ -140,9 +140,14 @@ estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
 
-# Repair setup, then hold at the fast corner fresh and aged
-repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin
+# Repair setup where the tree left a miss, by sizing and thresholds first.
+# A full repair also sizes and rebuffers every path that meets, for area,
+# and once put in 20,000 buffers for three late clock gate enables. Hold
+# waits for the global routes.
+if {[worst_slack -max] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -sequence {size vt_swap swap}
+}
+repair_setup_misses $setup_margin
 repair_design
 
 # Legalize

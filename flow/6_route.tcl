@@ -21,10 +21,11 @@ run_hook route_layers
 # Route globally and repair on the global routes
 global_route -congestion_report_file $report_dir/6_route_congestion.rpt
 estimate_parasitics -global_routing
-repair_design -slew_margin $route_slew_margin
-repair_timing -setup -setup_margin $setup_margin
+if {[worst_slack -max] < $route_setup_margin} {
+  repair_timing -setup -setup_margin $route_setup_margin -sequence {size vt_swap swap}
+}
+repair_setup_misses $setup_margin
 repair_hold $hold_margin
-repair_design -slew_margin $route_slew_margin
 detailed_placement
 global_connect
 global_route -congestion_report_file $report_dir/6_route_congestion.rpt
@@ -39,13 +40,15 @@ detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $rou
 # the repair touched once more
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 global_route -start_incremental
-repair_design -slew_margin $route_slew_margin
+repair_design -slew_margin $route_extracted_slew_margin
 detailed_placement
 global_connect
 global_route -end_incremental
 route_trunks_first $clock_trunk_nets
-detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-  -output_drc $report_dir/6_route_drc.rpt
+set route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+  -output_drc $report_dir/6_route_drc.rpt]
+detailed_route {*}$route_args
+mend_trunk_jogs $clock_trunk_nets $route_args
 
 check_antennas -report_file $report_dir/6_route_antenna.rpt
 check_stage 6_route

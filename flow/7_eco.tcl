@@ -65,7 +65,7 @@ set_max_transition -clock_path $eco_clock_slew [all_clocks]
 timing_summary "routed, flow constraints"
 
 # Size up the drivers of clock nets whose sinks miss the clock limit
-set clock_target [expr {$eco_clock_slew * (100 - $eco_slew_margin) / 100.0}]
+set clock_target [expr {$eco_clock_slew * (100 - $eco_clock_slew_margin) / 100.0}]
 set clock_drivers [dict create]
 tee -variable slews -quiet {report_check_types -max_slew -violators -digits 1}
 foreach line [split $slews "\n"] {
@@ -140,8 +140,6 @@ foreach name [dict keys $long_nets] {
     continue
   }
   set far {}
-  set far_x 0.0
-  set far_y 0.0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
@@ -149,9 +147,7 @@ foreach name [dict keys $long_nets] {
     lassign [pin_centre $iterm] pin_x pin_y
     if {[string match $eco_clock_far_pattern [[$iterm getInst] getName]]
         && abs($pin_x - [lindex $driver 0]) + abs($pin_y - [lindex $driver 1]) > $eco_clock_reach} {
-      lappend far [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-      set far_x [expr {$far_x + $pin_x}]
-      set far_y [expr {$far_y + $pin_y}]
+      lappend far [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $pin_x $pin_y]
     }
   }
   if {$far eq {}} {
@@ -159,8 +155,29 @@ foreach name [dict keys $long_nets] {
     continue
   }
 
-  # Feed the far buffers from a repeater in parallel with the driver, on
-  # the driver's own input net, half way from the driver to the buffers. In
+  # Group the far buffers that lie within eco_clock_group_span of each other
+  # in x and in y, and give each group a repeater of its own. One repeater
+  # for the five buffers of three macros in two columns left 74.7 ps at the
+  # farthest (run 13).
+  set groups {}
+  foreach entry [lsort -real -index 2 [lsort -real -index 1 $far]] {
+    lassign $entry pin pin_x pin_y
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex [lindex $groups $index] 0] first first_x first_y
+      if {abs($pin_x - $first_x) <= $eco_clock_group_span && abs($pin_y - $first_y) <= $eco_clock_group_span} {
+        lset groups $index [concat [lindex $groups $index] [list $entry]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $entry]
+    }
+  }
+
+  # Feed each group from a repeater in parallel with the driver, on the
+  # driver's own input net, half way from the driver to the buffers. In
   # series behind the driver the repeater clocked the macros one stage late
   # (80.6 ps of skew in a trial), and beside the driver it left 66 ps at the
   # far buffers.
@@ -171,24 +188,35 @@ foreach name [dict keys $long_nets] {
     }
   }
   set feed [[$driver_inst getFirstInput] getNet]
-  set repeater [odb::dbInst_create [block] [[ord::get_db] findMaster $eco_clock_repeater] \
-    eco_clock_repeater_$repeaters]
-  set branch [odb::dbNet_create [block] eco_clock_net_$repeaters]
-  $branch setSigType CLOCK
-  set x [expr {([lindex $driver 0] + $far_x / [llength $far]) / 2.0}]
-  set y [expr {([lindex $driver 1] + $far_y / [llength $far]) / 2.0}]
-  $repeater setLocation [dbu $x] [dbu $y]
-  $repeater setPlacementStatus PLACED
-  [$repeater getFirstInput] connect $feed
-  [$repeater getFirstOutput] connect $branch
-  foreach pin $far {
-    set iterm [[block] findITerm $pin]
-    $iterm disconnect
-    $iterm connect $branch
+  foreach group $groups {
+    set far_x 0.0
+    set far_y 0.0
+    set pins {}
+    foreach entry $group {
+      lassign $entry pin pin_x pin_y
+      set far_x [expr {$far_x + $pin_x}]
+      set far_y [expr {$far_y + $pin_y}]
+      lappend pins $pin
+    }
+    set repeater [odb::dbInst_create [block] [[ord::get_db] findMaster $eco_clock_repeater] \
+      eco_clock_repeater_$repeaters]
+    set branch [odb::dbNet_create [block] eco_clock_net_$repeaters]
+    $branch setSigType CLOCK
+    set x [expr {([lindex $driver 0] + $far_x / [llength $group]) / 2.0}]
+    set y [expr {([lindex $driver 1] + $far_y / [llength $group]) / 2.0}]
+    $repeater setLocation [dbu $x] [dbu $y]
+    $repeater setPlacementStatus PLACED
+    [$repeater getFirstInput] connect $feed
+    [$repeater getFirstOutput] connect $branch
+    foreach pin $pins {
+      set iterm [[block] findITerm $pin]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    puts [format "clock repeater %d beside %s on %s at %.1f %.1f, before %s" $repeaters \
+      [$driver_inst getName] [$feed getName] $x $y $pins]
+    incr repeaters
   }
-  puts [format "clock repeater %d beside %s on %s at %.1f %.1f, before %s" $repeaters \
-    [$driver_inst getName] [$feed getName] $x $y $far]
-  incr repeaters
 }
 
 # Hold the new trunk nets to their layers and rule too
@@ -237,15 +265,9 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 
 # Sort the cells into unchanged and new or resized
 set changed {}
-set locked {}
 foreach inst [[block] getInsts] {
   set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
+  if {!([dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst])} {
     lappend changed $inst
   }
 }
@@ -255,26 +277,18 @@ dict for {name state} $cells_before {
     incr removed
   }
 }
-puts "ECO cells: [llength $changed] new or changed, $removed removed, [llength $locked] locked"
+puts "ECO cells: [llength $changed] new or changed, $removed removed"
 
-# Legalize only the new and resized cells, then free the others again
+# Legalize the new and resized cells. The legalizer moves a legal cell only
+# where a new one needs its site, so the unchanged cells stay free: locked,
+# they left the new buffers no site near their drivers in full rows, and
+# legalization strung them along the net (run 13).
 foreach inst $changed {
   if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "FIXED"} {
     $inst setPlacementStatus PLACED
   }
 }
-# Where a region has no free sites left for the new cells, the
-# unchanged cells may move as well, and their nets are routed again below.
-if {[catch {detailed_placement} message]} {
-  puts "ECO placement with the unchanged cells locked stopped: $message"
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  detailed_placement
-}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+detailed_placement
 check_placement -verbose -report_file_name $report_dir/7_eco_placement.rpt
 global_connect
 
@@ -313,8 +327,10 @@ global_route -end_incremental
 proc route_eco {} {
   file delete -force $::report_dir/7_eco_drc.rpt
   route_trunks_first $::clock_trunk_nets
-  if {[catch {detailed_route -bottom_routing_layer $::route_bottom_layer -top_routing_layer $::route_top_layer \
-      -output_drc $::report_dir/7_eco_drc.rpt} message]} {
+  set route_args [list -bottom_routing_layer $::route_bottom_layer -top_routing_layer $::route_top_layer \
+    -output_drc $::report_dir/7_eco_drc.rpt]
+  if {[catch {detailed_route {*}$route_args
+              mend_trunk_jogs $::clock_trunk_nets $route_args} message]} {
     puts "ECO route stopped: $message"
     set ::route_error $message
   } else {

@@ -40,6 +40,9 @@ proc read_constraints {clock_tree_built {sdc ""}} {
     set_layer_rc -layer $layer -resistance $resistance
   }
   set_dont_use $::dont_use_cells
+  if {$clock_tree_built} {
+    set_dont_use $::hold_dont_use
+  }
 }
 
 # Wire parasitics of a routed layout, for each corner loaded. A SPEF from
@@ -186,11 +189,36 @@ proc route_trunk_layers {} {
     -top_routing_layer [lindex [split $::clock_trunk_layers -] end]
 }
 
-# Count a trunk net's wires below the trunk layers that are longer than a
-# pin's access jog and touch none of its pins
+# Detailed routing of all nets can rip up a trunk and route it again off
+# its layers, after the trunks were routed alone. Take such trunks off,
+# route them alone once more and let the router mend what that moved.
+proc mend_trunk_jogs {trunk_nets route_args} {
+  for {set round 0} {$round < 2} {incr round} {
+    set jogged {}
+    foreach name $trunk_nets {
+      set net [[block] findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL" && [trunk_jogs $net] > 0} {
+        odb::dbWire_destroy [$net getWire]
+        lappend jogged $name
+      }
+    }
+    if {$jogged eq {}} {
+      return
+    }
+    puts "trunk jogs: [llength $jogged] nets routed alone again: $jogged"
+    route_trunks_first $trunk_nets
+    detailed_route {*}$route_args
+  }
+}
+
+# Count a trunk net's wires above the trunk layers, and those below them
+# that are longer than a jog between two vias (0.5 um) and are no stub of
+# up to 1.5 um near one of its pins
 proc trunk_jogs {net} {
   set bottom [[[ord::get_db_tech] findLayer [lindex [split $::clock_trunk_layers -] 0]] getRoutingLevel]
+  set top [[[ord::get_db_tech] findLayer [lindex [split $::clock_trunk_layers -] end]] getRoutingLevel]
   set reach [dbu 0.5]
+  set stub [dbu 1.5]
   set pins {}
   foreach iterm [$net getITerms] {
     lappend pins [$iterm getBBox]
@@ -200,10 +228,21 @@ proc trunk_jogs {net} {
   set shape [odb::dbShape]
   $shapes begin [$net getWire]
   while {[$shapes next $shape]} {
-    if {[$shape isVia] || [[$shape getTechLayer] getRoutingLevel] >= $bottom} {
+    if {[$shape isVia]} {
+      continue
+    }
+    if {[[$shape getTechLayer] getRoutingLevel] > $top} {
+      incr jogs
+      continue
+    }
+    if {[[$shape getTechLayer] getRoutingLevel] >= $bottom} {
       continue
     }
     if {max([$shape getDX], [$shape getDY]) <= $reach} {
+      continue
+    }
+    if {max([$shape getDX], [$shape getDY]) > $stub} {
+      incr jogs
       continue
     }
     set near 0
@@ -376,6 +415,17 @@ proc clock_port {inst} {
 
 # Source a step of the tool set-up from the folder that FLOW_HOOKS names,
 # where it gives one
+# Repair the setup misses that sizing left, with the options that the
+# router's set-up gives
+proc repair_setup_misses {margin} {
+  if {[worst_slack -max] >= $margin} {
+    return
+  }
+  set ::setup_repair_options {}
+  run_hook setup_repair_options
+  repair_timing -setup -setup_margin $margin {*}$::setup_repair_options
+}
+
 proc run_hook {name} {
   if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]} {
     puts "hook $name"

@@ -46,8 +46,9 @@ floorplan_inputs = flow/1_floorplan.tcl flow/config/floorplan.tcl flow/pins.tcl 
 power_inputs     = flow/2_power.tcl flow/config/power.tcl $(FLOW_DIR)/1_floorplan.hash
 scan_inputs      = flow/3_scan.tcl flow/config/scan.tcl flow/scan_swap.tcl \
                    flow/scan_stitch.tcl $(FLOW_DIR)/2_power.hash
-place_inputs     = flow/4_place.tcl flow/config/place.tcl flow/macro_ties.tcl $(FLOW_DIR)/3_scan.hash
-cts_inputs       = flow/5_cts.tcl flow/config/cts.tcl $(FLOW_DIR)/4_place.hash
+place_inputs     = flow/4_place.tcl flow/config/place.tcl flow/macro_ties.tcl $(wildcard $(FLOW_HOOKS)/*.tcl) \
+                   $(FLOW_DIR)/3_scan.hash
+cts_inputs       = flow/5_cts.tcl flow/config/cts.tcl $(wildcard $(FLOW_HOOKS)/*.tcl) $(FLOW_DIR)/4_place.hash
 route_inputs     = flow/6_route.tcl flow/config/route.tcl $(wildcard $(FLOW_HOOKS)/*.tcl) \
                    $(FLOW_DIR)/5_cts.hash
 final_inputs     = flow/6_finish.tcl flow/config/route.tcl flow/config/power.tcl \

@@ -306,7 +306,9 @@ dict for {chain entry} $chains {
   }
 
   # Drive scan_out[k] from the last register in place of the tie, through a
-  # buffer where that register already drives a port
+  # buffer on a net of the port's own name. The register's output also
+  # drives logic, and shared with the port it left the netlist an assign.
+  # Placement frees the buffer for repair once synthesis buffers are gone.
   set out_name "$scan_out_port\[$chain\]"
   set out_port [[block] findBTerm $out_name]
   set tied [$out_port getNet]
@@ -314,15 +316,14 @@ dict for {chain entry} $chains {
     $out_port disconnect
     prune $tied
   }
-  if {[llength [$previous getBTerms]] > 0} {
-    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $scan_out_buffer] "scan_out_buffer_$chain"]
-    $buffer setLocation {*}[[lindex $flops end] getLocation]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $previous
-    set previous [odb::dbNet_create [block] "scan_out_net_$chain"]
-    [$buffer findITerm Y] connect $previous
-  }
+  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $scan_out_buffer] "scan_out_buffer_$chain"]
+  $buffer setLocation {*}[[lindex $flops end] getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $previous
+  set previous [odb::dbNet_create [block] $out_name]
+  [$buffer findITerm Y] connect $previous
   $out_port connect $previous
+  $buffer setDoNotTouch 1
 
   puts $listing "chain $chain clock $port length [llength $flops] in $in_name out $out_name"
   set index 0

@@ -10,6 +10,11 @@ set site_name asap7sc7p5t
 # put it in front of long wires.
 set dont_use_cells {*x1p*_ASAP7_75t_* *xp33_ASAP7_75t_* HB1xp67_ASAP7_75t_* SDF*_ASAP7_75t_* ICG*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DFFL*_ASAP7_75t_* DHL*_ASAP7_75t_* DLL*_ASAP7_75t_*}
 
+# Cells that no repair adds once the tree is built. Hold repair built
+# chains of these short delays, where the longer delay cells need fewer
+# cells for the same padding.
+set hold_dont_use {BUFx2_ASAP7_75t_* HB2xp67_ASAP7_75t_*}
+
 # The platform gives the grid layers no resistance, which stops the drop
 # analysis; these are the extraction rules' values in kohm per micron.
 set grid_layer_resistance {M8 8.4e-3 M9 8.9e-3}

@@ -1,9 +1,14 @@
 # ECO settings
 
-# Slew limits in ps, with a margin for what the new routes add
+# Slew limits in ps, with margins in percent for what the new routes add.
+# Data nets get none: the ECO reads sign-off's parasitics, so a net it does
+# not touch reads as sign-off will, and with 5% it buffered nets of 95 to
+# 100 ps in rows with no free site near the driver, where legalization
+# moved the buffers away and left 152 ps behind them.
 set eco_data_slew 100
 set eco_clock_slew 60
-set eco_slew_margin 15
+set eco_slew_margin 0
+set eco_clock_slew_margin 15
 
 # Clock drivers are sized up this ladder where their sinks miss the clock
 # slew limit, since repair_design leaves clock nets alone.
@@ -17,6 +22,10 @@ set eco_clock_repeater BUFx12f_ASAP7_75t_L
 set eco_clock_reach 30
 set eco_clock_far_reach 60
 set eco_clock_far_pattern clock_macro_buffer_*
+
+# Far macro clock buffers within this many um of each other in x and in y
+# share a repeater, which takes the two buffers of one macro together
+set eco_clock_group_span 20
 
 # Timing margins in ps. The ECO reads the parasitics that sign-off
 # extracts, so the margins only cover the nets that it routes again, which

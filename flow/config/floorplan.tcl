@@ -1,9 +1,11 @@
 # Floorplan settings
 
-# Outline
+# Outline, frozen at RTL freeze: the core held the synthesized scan netlist
+# (9,910 um2) and the macros at 47% utilization, 1.4 wide to 1 tall
 set target_utilization 0.47
 set outline_aspect 1.4
 set core_margin 1.08
+set frozen_core {189.648 135.0}
 
 # Macros by instance name
 set operand_macro_pattern {u_bank([0-3])_operand}

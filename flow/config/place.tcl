@@ -6,20 +6,30 @@ set signal_layers M2-M7
 set clock_trunk_layers M5-M6
 set layer_adjustment 0.25
 
-# Spread the cells to this density, one site of padding on each side
-set place_density 0.62
-set place_padding 1
+# Spread the cells to this density, without padding. At 0.62 with one
+# site on each side the wires grew long enough for 4,300 more repair
+# buffers. From 0.82 up, repair and hold cells filled some regions to 99%,
+# and the buffers that routing and the ECO put in there found no site near
+# their drivers.
+set place_density 0.78
+set place_padding 0
 
 # Leave the last 3% of the rows to the clock tree and hold repair
 set repair_max_utilization 72
 
-# Port buffers
-set port_buffer BUFx2_ASAP7_75t_L
-
 # Buffers and inverters that placement repair may not add. With the small
-# sizes it built trees of about six loads a buffer under the 100 ps limit.
-# BUFx2_ASAP7_75t_L stays for the port buffers.
-set place_repair_dont_use {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_* INVxp67_ASAP7_75t_* INVx1_ASAP7_75t_* INVx2_ASAP7_75t_* HB*_ASAP7_75t_*}
+# sizes it built trees of about six loads a buffer under the 100 ps limit,
+# and the large ones need fewer cells for a tree.
+set place_repair_dont_use {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_* BUFx4_ASAP7_75t_* BUFx4f_ASAP7_75t_* BUFx5_ASAP7_75t_* INVxp67_ASAP7_75t_* INVx1_ASAP7_75t_* INVx2_ASAP7_75t_* HB*_ASAP7_75t_*}
+
+# Input port buffers. Outputs have none, because each is driven by its
+# register or last gate, which placement sizes for the 5 fF load.
+set input_port_buffer BUFx4_ASAP7_75t_L
+
+# Scan flops are sized up this ladder until their output meets this slew,
+# in ps, which leaves room for what routing adds
+set flop_ladder {x1 x2 x3 x4}
+set flop_slew_target 92
 
 # Tied macro inputs: one tie cell for each macro and value, and a buffer
 # for every run of this many pins (5 fF each), this far west of the macro

@@ -3,9 +3,15 @@
 set route_bottom_layer M2
 set route_top_layer M7
 
-# Repair on the global routes keeps 20% of each slew limit in hand for
-# what detailed routing adds
-set route_slew_margin 20
+# Setup repair on the global routes sizes cells until this much slack, in
+# ps, is in hand for what detailed routing adds. Slews are repaired only on
+# the extracted routes: on the global routes a 20% margin put in 5,200
+# buffers where the extracted routes needed 230. The margin of 5% there
+# leaves the ECO no slew to mend, because the ECO cannot place a buffer
+# near its driver in full rows and the open extractor reads a few long
+# nets slower than the router's.
+set route_setup_margin 20
+set route_extracted_slew_margin 5
 
 # Rows are filled after routing with plain fillers of every threshold
 # flavour, so that each gap takes its neighbours' implant. Decap cells put
