@@ -147,7 +147,10 @@ ports                  direction    budget
 =====================  ===========  ========
 
 Every input is characterized with a ``BUFx4_ASAP7_75t_L`` driver and every
-output with a 5 fF load. The minimum delay is 0 on every port.
+output with a 5 fF load. The minimum delay is 0 on every port. Every input
+pin drives one ``BUFx4_ASAP7_75t_L`` of the block, so that your driver sees
+one small load. Since release 1.1 the outputs have no buffers of their own:
+each is driven by its register or last gate, sized for the 5 fF load.
 
 Supply
 ------

@@ -53,8 +53,8 @@ The first plan took about 49,000 placed standard cells: a synthesized scan
 netlist of about 42,000 (10,000 flops and 32,000 logic cells, 8,000 um2) and
 5,000 to 9,000 cells of clock tree, hold and slew repair. The registers came
 out nearly right (10,541), but synthesis builds 71,478 logic cells, and the
-layout adds half again. The corrected plan is about 82,000 synthesized and
-about 123,000 placed standard cells, counted without fill, tap and decap
+layout adds a sixth again. The corrected plan is about 82,000 synthesized
+and about 96,000 placed standard cells, counted without fill, tap and decap
 cells, plus nine ``fakeregfile_64x64`` macros (1R1W, 64 x 64,
 8.36 x 28.0 um).
 
@@ -62,7 +62,7 @@ The unit rows come from ``make synth-units``, which synthesizes each unit
 alone with the block's libraries, cell restrictions and leakage price, a
 1111 ps clock at the aged slow corner and the top's parameters (a 4-line
 result cache, one queue for each ``BANK``), every port given the whole
-cycle. The growth rows come from the cell origin report of run 11.
+cycle. The growth rows come from the cell origin report of run 13.
 
 =============================================  ==========  =========  ==========
 part                                           cells       registers  area (um2)
@@ -83,16 +83,14 @@ two reset synchronizers                        10          4          1.6
 nine macro wrappers (a tie cell each)          9           0          0.4
 flat synthesis less the sum of the units       1,680       0          91.9
 synthesized netlist                            82,019      10,541     9,141.4
-synthesized cells removed by the layout        -2,869
-placement repair for slew and timing           31,402
-slew and load repair after placement           638
-setup repair after the clock tree              7,012
-hold repair                                    1,726
-clock tree                                     690
-port buffers                                   1,426
+synthesized cells removed by the layout        -1,897
+placement repair for slew and load             11,428
+repair after the tree, on the routes and ECO   299
+hold repair                                    2,515
+clock tree and macro clock buffers             653
 tie cells and their buffers                    87
-scan enable tree                               379
-placed standard cells                          122,510
+scan enable tree                               585
+placed standard cells                          95,689
 nine macros (9 x 234.1 um2)                                           2,106.7
 =============================================  ==========  =========  ==========
 
@@ -105,15 +103,18 @@ alias table take 7,500 to 12,200 each. These are small cells, so the
 synthesized area is only 14% above the estimate of 8,000 um2 while the count
 is twice the estimate.
 
-Placement repair is the largest growth. It buffers about 16,000 nets for the
-100 ps transition limit and for timing. Most take one buffer straight behind a
-small synthesized gate, and the 256-load entry selects take 40 to 50 buffers
-each. Run 11 keeps the smallest buffers and inverters out of that repair,
-orders each scan chain one clock gate after another, and ties the constant
-macro inputs through one tie cell a macro and value. Together they took the
-count from 130,945 (run 10) to 122,510. The narrower macro stacks of run 12
-moved the placement, and the released layout holds 123,093. The pending
-list carries the miss against the first plan's 49,000.
+Placement repair is the largest growth. It buffers about 5,700 nets for
+the 100 ps transition limit, most with one to three buffers, and the
+256-load entry selects and decodes take 15 to 17 each. Before placement the
+flow takes every RVT cell to its LVT twin, which drives harder on the same
+footprint, and takes out the 1,880 buffers that synthesis built for loads
+without wires. The placer's own repair passes are not kept, the scan flops
+are sized for their loads, and the other drivers are sized before any net
+is buffered. Setup is repaired by sizing first, and slews on the routes only
+where the extracted wires show them. Hold repair puts 883 of its 2,515
+cells on paths from input ports to registers, whose minimum input delay
+is 0. Release 1.0 placed 123,093 cells
+with the placer's repairs kept; run 13 records the causes and the trials.
 
 Core outline
 ------------
@@ -140,7 +141,10 @@ and a die of 191.4 x 137.2 um. Run 05 placed 129,928 cells, 63.5% of the core.
 The estimate above was far too low, and the pending list carries the miss.
 The fill stage later lost its clock gate (82,019 cells and 9,910 um2 in the
 scan netlist), and the rule then gives a core of 189.6 x 135.0 um
-(25,602 um2) and a die of 191.8 x 137.2 um, which run 08 used.
+(25,602 um2) and a die of 191.8 x 137.2 um, which run 08 used. Since
+release 1.1 the floorplan script takes this core from its settings in place
+of deriving it from the netlist, so that the outline stays frozen whatever
+a later synthesis gives.
 
 Floorplan
 ---------
@@ -346,7 +350,11 @@ the router took about 600 um of trunk to M7 under that rule. Held to M5 and
 M6 in a pass of their own, the trunks route clean under it. Where a trunk
 still drops below M5 to pass an obstacle (one net of 159 in run 10, a
 1.3 um M4 jog beside an M6 strap), the pass routes that net again without
-the rule.
+the rule. Detailed routing of all nets can still rip a trunk up and route it
+again with a jog, which it did for one net in a trial of run 13. After each
+full detailed route the flow therefore looks for trunks with wire off M5 and
+M6 by the same measure as the report, routes them alone again, and lets the
+router mend what that moved, for up to two rounds.
 
 ==================================  ==========
 target                              value
@@ -435,6 +443,17 @@ columns, because an M7 pad may be at most 0.64 um wide (M7.W.2). With the
 macros alone the flow's analysis then drops 13.4 mV in place of 20 mV, and
 sign-off reads 2.17% on VDD and 2.04% on VSS on the layout of run 12. The
 flow's own drop check gives every macro the same 8 mW.
+
+The grid goes without three VDD stacks from M6 to M9 that the grid
+generator lists as obstructed (``2_power_failed_vias.rpt``), at x 122.4,
+152.4 and 162.4 um and y 4.0 um. Below the two macro columns it lays two
+short M6 VDD pieces (y 4.02 to 4.59 um, x 116.2 to 129.3 um and 150.8 to
+163.9 um), and both lie under the southmost M8 strap, which is VSS (y 2.78
+to 4.78 um). A stack from them to the M9 VDD straps would cut through that
+strap, so none can be placed there without moving the M8 pattern, which
+every other stack of the block is aligned to. The two pieces take VDD from
+the M5 straps that cross them and from the rails, the grid check finds every
+pin connected, and the drop analysis includes them as they are.
 
 Result cache size
 -----------------
