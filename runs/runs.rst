@@ -125,3 +125,21 @@ sign-off. Each run has its record beside this table.
      - 0 router violations, DRC and LVS pass
      - 82,019 / 123,093
      - SIGNOFF PASS, 29 checks; own checks miss the placed cell count only
+   * - 13
+     - GDS and the flow's own checks; trials at placement and after the tree
+     - +85.1 (flow)
+     - 0
+     - 6.3
+     - 0
+     - 0 router violations
+     - 82,019 / 96,983
+     - repair by cause: placer repairs not kept, LVT twins, flop sizing, synthesis buffers out
+   * - 14
+     - release 1.1: ``make signoff`` from a clean checkout, ``--record``
+     - +85.1 (sign-off)
+     - 0
+     - 6.8
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 82,019 / 96,983
+     - SIGNOFF PASS, 29 checks; own checks miss the ``apb_penable`` timing model row only

@@ -10,18 +10,20 @@ fill bus through one register stage. The block is hardened flat on ASAP7 at
 900 MHz (SS, 0.63 V, 100 C) as `yampa_rob`, with nine 64 x 64 1R1W register
 file macros, and is placed twelve times in the SoC.
 
-![Floorplan of run 12: the placed cells coloured by the unit they belong to (a cell without a unit in its name takes the unit of most of its neighbours in the netlist), the destination macro at the top of the west band, the operand and retirement macro columns with the logic band between them, and the east band with the fill channel and its fence](doc/floorplan.png)
+![Floorplan of run 14: the placed cells coloured by the unit they belong to (a cell without a unit in its name takes the unit of most of its neighbours in the netlist), the destination macro at the top of the west band, the operand and retirement macro columns with the logic band between them, and the east band with the fill channel and its fence](doc/floorplan.png)
 
-The routed layout of run 12, with the supply wires left out, is in
+The routed layout of run 14, with the supply wires left out, is in
 `doc/layout.png`.
 
-**Sign-off state.** The block is signed off. Release 1.0 is commit ab2aa15,
-and `make signoff` from a clean checkout of it ended with SIGNOFF PASS in
-run 12 (`runs/12-release-signoff.rst`): 29 checks passed, and the rest do
-not apply. Of the project's own checks, all pass but one, the placed cell
-count (123,093 against the first plan's 49,000), which stays open in
-`signoff/pending` with its classified cause. `make signoff` therefore ends
-with a non-zero status although sign-off passes.
+**Sign-off state.** The block is signed off. Release 1.1 is commit
+221b585, and `make signoff` from a clean checkout of it ended with SIGNOFF
+PASS in run 14 (`runs/14-release-1.1-signoff.rst`): 29 checks passed, and the
+rest do not apply. The layout holds 96,983 placed cells, under the
+ceiling of 98,000, and every own check of the layout passes. One own check
+of the hand-off does not: the slow timing models read the setup of
+`apb_penable` 18.5 ps above the block, so `make signoff` still ends with a
+non-zero status, and `signoff/pending` carries that row. Release 1.0 (commit
+ab2aa15, run 12) stays buildable from its commit.
 
 RTL freeze
 ----------
@@ -29,13 +31,65 @@ RTL freeze
 The RTL was frozen at commit 35b362f. Later RTL changes need a reason from a
 report, a review or a failing test; the one since, in commit a862777,
 registers every fill bus bit every cycle after review finding R17 showed stale
-data. The outline follows from 47% on the synthesized scan netlist at 1.4
-to 1:
+data. Release 1.1 changes no RTL and no synthesis setting: every change is in
+the layout flow. The outline follows from 47% on the synthesized scan netlist
+at 1.4 to 1, and the floorplan script now takes this core from its settings:
 
 | item | width (um) | height (um) | area (um2) |
 | --- | --- | --- | --- |
 | die | 191.8 | 137.2 | 26,308 |
 | core | 189.6 | 135.0 | 25,602 |
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 221b585. It keeps the RTL, the synthesized netlist, the
+limits, the outline, the macros and their places of release 1.0, and brings
+the placed count from 123,093 to 96,983 by changes to the layout flow, each
+from a cause that run 13 (`runs/13-repair-by-cause.rst`) records:
+
+- the placer's own repair passes are not kept; they had rebuffered every net
+  at a rough placement and left 31,311 buffers;
+- every RVT cell takes its LVT twin, and the 1,880 buffers of synthesis are
+  taken out before placement;
+- the scan flops, which repair may not use, and the other drivers are sized
+  for their loads before any net is buffered, and repair adds no buffer
+  below `BUFx6f`;
+- setup is repaired by sizing first and then on the failing paths alone,
+  slews on the routes only where the extracted wires show them, and hold
+  on the global routes and in the ECO, no longer right after the tree;
+- the outputs have no port buffers; each input keeps a `BUFx4` at its pin,
+  and each scan output a buffer on a net of its own name;
+- the ECO gives each group of far macro clock buffers a repeater of its own
+  and legalizes its cells with their neighbours free, and trunks that
+  detailed routing took off M5 and M6 are routed alone again.
+
+Figures come from sign-off run 14 (`runs/14-release-1.1-signoff.rst`) on
+commit 221b585 and the project's own checks in the same run, against release
+1.0's run 12. Timing figures that pass through the macros rest on their
+typical-only Liberty view and are estimates.
+
+| target | requirement | release 1.1 (run 14) | release 1.0 (run 12) | met |
+| --- | --- | --- | --- | --- |
+| core clock, function | 900 MHz (1111 ps), slow aged corner | +85.1 ps setup slack in `func_aged` at SS | +70.4 ps | yes |
+| hold | fast corner, fresh and aged | +6.8 ps | +6.5 ps | yes |
+| scan shift | 100 MHz | met in `shift` and `shift_aged` | met | yes |
+| uncertainty, port budgets, drivers, loads | as the limits give | sign-off's sdc check passes | passes | yes |
+| clock skew / insertion | 80 ps / 350 ps | 41.6 ps / 255 ps at the slow corner (own report) | 60.0 / 300 ps | yes |
+| transition, data / clock | 100 ps / 60 ps | highest data pin 97.0 ps (sign-off), clock 50.2 ps (own report) | 91.9 ps | yes |
+| clock trunk layers | M5 and M6 above the last buffer level | no trunk wire off them; 2,173 pin access pieces (48.8 um) | none off them | yes |
+| static IR drop | 3 % per rail | VDD 2.17 %, VSS 2.07 % | VDD 2.17 %, VSS 2.04 % | yes |
+| routing layers, DRC, LVS | M1 to M7 signals; no class beyond a stock block's | pass | pass | yes |
+| SLVT share | at most 25 % | 6.9 % | 4.8 % | yes |
+| outline | 1.4 to 1 at 47 %, die at most 26,310 um2 | 191.8 x 137.2 um (26,308 um2), 46.9 % on the synthesized netlist | same | yes |
+| placed cells | at most 98,000 (own check) | 96,983 (82,019 synthesized) | 123,093 | yes |
+| standard cell area | no limit | 12,813.7 um2 | 13,651.1 um2 | - |
+| power | no limit | 110.8 mW, 72.8 mW of it in the macros on the bench workload | 108.4 mW, 72 mW in the macros | - |
+| throughput | 4 dispatched, 4 retired a cycle | 4.0 and 4.0 (bench workload) | same | yes |
+| bench, coverage, mutants | pass, 90 % lines and branches | pass; 99.7 % lines, 99.2 % branches; 93 % of the general and 90 % of the control mutants caught | pass; 99.7 %, 99.2 %; 93 % and 90 % | yes |
+| gate simulation, equivalence, crossings | pass | pass | pass | yes |
+| scan shift, four-state reset check | every chain; no unknown control output | 16 chains, 10,541 registers; pass | pass | yes |
+| hand-off views | rebuilt equal, models true to the block | rebuilt check passes; 34 of 35 port groups within 3 ps, `apb_penable` setup 18.5 ps over in the slow models | every group within 2.2 ps | no |
 
 Release 1.0
 -----------
@@ -57,49 +111,30 @@ own timing. The integration notes (`doc/integration.rst`) describe every
 view, the pin order, the clock latency, the port budgets, the supply feed,
 the neighbours' obligations, scan, and the figures that are estimates.
 
-Targets and results
--------------------
-
-Figures come from sign-off run 12 (`runs/12-release-signoff.rst`) on commit
-ab2aa15 and the project's own checks in the same run, unless the row says
-otherwise. Timing figures that pass through the macros rest on their
-typical-only Liberty view and are estimates.
-
-| target | requirement | measured | met |
-| --- | --- | --- | --- |
-| core clock, function | 900 MHz (1111 ps), slow aged corner | +70.4 ps setup slack in `func_aged` at SS | yes |
-| hold | fast corner, fresh and aged | +6.5 ps | yes |
-| scan shift | 100 MHz | met in `shift` and `shift_aged` | yes |
-| uncertainty, port budgets, drivers, loads | as the limits give | sign-off's sdc check passes | yes |
-| clock skew / insertion | 80 ps / 350 ps | 60.0 ps / 300 ps at the slow corner (own report) | yes |
-| transition, data / clock | 100 ps / 60 ps | worst data pin 91.9 ps, and no pin within 8.1 ps of its limit (sign-off) | yes |
-| clock trunk layers | M5 and M6 above the last buffer level | no trunk wire off them, all 171 trunk nets under the doubled spacing rule; 2,178 pin access pieces (33.5 um), as the plan defines them | yes |
-| static IR drop | 3 % per rail | VDD 2.17 %, VSS 2.04 %, fed at the bump pads' contacts | yes |
-| routing layers | signals M1 to M7, M8 and M9 power | routing check passes, 0 violations | yes |
-| DRC, LVS | no class beyond a stock block's | pass | yes |
-| SLVT share | at most 25 % | 4.8 % | yes |
-| outline | 1.4 to 1 at 47 %, die at most 26,310 um2 | 191.8 x 137.2 um (26,308 um2), 46.9 % on the synthesized netlist | yes |
-| placed cells | about 49,000 (first plan) | 123,093 (82,019 synthesized); 122,510 at best in run 11 | no |
-| throughput | 4 dispatched, 4 retired a cycle | 4.0 and 4.0 (bench workload) | yes |
-| operand latency | at most 5 cycles | 4 cycles without a conflict (bench) | yes |
-| result cache | 4 to 16 lines | 4 lines; the bench passes at 4, 8 and 16 (`make bench-cache`) | yes |
-| bench, coverage, mutants | pass, 90 % lines and branches | pass; 99.7 % lines, 99.2 % branches; 93 % of the general and 90 % of the control mutants caught | yes |
-| gate simulation, equivalence, crossings | pass | pass | yes |
-| scan shift, four-state reset check | every chain; no unknown control output | 16 chains, 10,541 registers; pass | yes |
-| hand-off views | rebuilt equal, models true to the block | rebuilt check passes; every model within 2.2 ps of the block (3 ps allowed) | yes |
-| power | no limit | 108.4 mW on the bench workload, 72 mW of it in the macros | - |
-
-The flow's own timing now reads the parasitics that sign-off extracts: its
-worst setup slack was 70.6 ps against sign-off's +70.4 ps in run 12.
+Release 1.0's figures stand beside release 1.1's in the table above. Its
+flow's own timing read the parasitics that sign-off extracts: +70.6 ps
+against sign-off's +70.4 ps, where release 1.1 reads +85.1 ps in both.
 
 Known weaknesses
 ----------------
 
-- The placed count is 2.5 times the first plan. The 8-read 4-write ARF, the
-  write queues, the operand path, the entry status and the alias table make
-  82,019 synthesized cells, and placement repair added 31,402 buffers for
-  the 100 ps transition limit and timing in run 11. The plan now derives the size
-  unit by unit.
+- The placed count, 96,983, is twice the first plan's 49,000 and 1,017
+  under the ceiling. The 8-read 4-write ARF, the write queues, the operand
+  path, the entry status and the alias table make 82,019 synthesized cells,
+  and the layout adds 11,729 repair buffers for the 100 ps transition limit
+  and 2,761 hold cells, 1,008 of them on paths from inputs whose minimum
+  delay is 0. The plan derives the size unit by unit.
+- The slow timing models read the setup of `apb_penable` 18.5 to 19.4 ps
+  above the block (pessimistic), and no cause was found (run 14). The
+  other 34 port groups agree within 3 ps.
+- The layout's margins are thin in places: the highest data transition is
+  97.0 ps against 100 ps, and hold +6.8 ps. In run 13's trials, densities
+  of 0.72 to 0.85 each left one small failure (a trunk jog, a macro clock
+  slew, an ECO buffer chain in a full region) that a flow step now mends;
+  another netlist may find a new one.
+- Every RVT cell of synthesis takes its LVT twin before placement; power
+  on the workload rose from 108.4 to 110.8 mW while the cell area fell
+  6 %, and the split of that rise was not measured.
 - The macros have typical Liberty views only, so every path and the drop
   through them are estimates. Sign-off adds 3 mW to each macro's own
   Liberty power, so the drop analysis carries 72 mW of macros.
@@ -111,7 +146,7 @@ Known weaknesses
   300 ps of slew at sign-off only (run 11); the own transition check cannot
   see such a net.
 - Sign-off's DRC runs the kit's deck on 56 of the die's 280 windows; the
-  other windows were not checked in run 12.
+  other windows were not checked in runs 12 and 14.
 - The router's port timing reads 18 to 40 ps pessimistic against
   sign-off's, so the ECO repairs some port paths that need nothing.
 - Four mutants survive as equivalent under the specification: two reset
@@ -152,6 +187,7 @@ Using the repository
 | `make handoff` | every hand-off view from the final layout into `build/handoff` (`make gds`, `lef`, `liberty`, `netlist`, `spef`, `sdc`, `pins` build one each) |
 | `make views-update` | copies the built LEF, Liberty models and pin order into `views/` |
 | `make check-models` | each Liberty model against the block's own timing at its corner and mode |
+| `make check-transitions-fails` | weakens the final layout's most loaded data buffer and requires the transition check to fail |
 | `make signoff` | every stage from the sources, the hand-off views, the sign-off run and the project's own checks |
 | `make scan-shift`, `make xcheck` | the scan shift and four-state simulations on the final netlist |
 | `make bench-cache CACHE_ENTRIES=n` | the bench's runs on the block built with n result cache lines |
