@@ -130,6 +130,12 @@ LVT twins leak more than the RVT cells they replaced (an ``OAI22xp5`` about
 nine times as much in the typical library), and the routed wire is 1.6 %
 longer; which share each takes was not measured.
 
+The own transition report now names the highest transition on a data and
+on a clock pin whether or not any pin is over its limit (97.0 ps and
+50.2 ps above). ``make check-transitions-fails`` on this layout weakened
+``load_slew151798`` (a ``BUFx16f`` with 49 loads) to an ``HB1xp67``, and the
+check failed as it must: 62 data pins over 100 ps, the highest 653.0 ps.
+
 What was not run: sign-off's DRC judges 56 of the 280 windows, as in run 12.
 The bench was not run at 8 and 16 result cache lines on this layout's
 netlist; the RTL is unchanged.
