@@ -81,7 +81,7 @@ LVT twins, flop and driver sizing, no port buffers,    95,046     115,494    -
   same, density 0.82                                   92,222     93,106     95,689
   same, input port buffers and scan output buffers     -          -          96,756
   same, density 0.78                                   92,944     93,802     96,844
-  same, input buffers held at their size (run 13)     93,247     94,167     96,983
+  same, input buffers held at their size (run 13)      93,247     94,167     96,983
 =====================================================  =========  =========  =========
 
 Each routed trial left one failure that the next step had to mend:
