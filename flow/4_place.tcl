@@ -69,6 +69,52 @@ foreach inst [[block] getInsts] {
   }
 }
 
+# Put a buffer in front of each output that the block also reads. Without
+# it the parent's load on the port slows the block's own paths through the
+# same net, which a timing model cannot express: the model's writer takes
+# the pin's largest load for them. apb_pready, read back by the APB
+# control, put 19 ps of setup on apb_penable's model at 92 fF above the
+# block at its 5 fF. The port keeps its net and the buffer its size, as
+# at the inputs.
+set isolated 0
+foreach bterm [[block] getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set driver {}
+  set readers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend readers $iterm
+    }
+  }
+  if {$readers eq {}} {
+    continue
+  }
+  if {[llength $driver] != 1} {
+    error "output [$bterm getName] has [llength $driver] drivers"
+  }
+  incr isolated
+  set inner [odb::dbNet_create [block] "output_isolation_net_$isolated"]
+  foreach iterm [concat $driver $readers] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $output_isolation_buffer] \
+    "output_isolation_$isolated"]
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm Y] connect $net
+  $buffer setDoNotTouch 1
+  puts "ports: [$bterm getName] read by [llength $readers] pins inside, buffered by [$buffer getName]"
+}
+puts "ports: $isolated outputs buffered from their internal readers"
+
 # Size the scan flops for their loads. Repair may not use the scan flops,
 # which only the scan swap puts in, so it buffered every flop whose load
 # an SDFHx1 cannot drive within 100 ps (about 6 fF).

@@ -369,7 +369,7 @@ proc classify {inst stage} {
     return [list ties "tie cells, $stage"]
   } elseif {[is_buffer_or_inverter $master] && [tie_driven $inst]} {
     return [list ties "buffers behind tie cells, $stage"]
-  } elseif {[regexp {^(input|output)[0-9]+$} $cell]} {
+  } elseif {[regexp {^(input[0-9]+|output[0-9]+|output_isolation_[0-9]+)$} $cell]} {
     return [list ports "port buffers, $stage"]
   } elseif {[regexp {^rebuffer[0-9]+$} $cell]} {
     set maker [dict get $::makers $stage]

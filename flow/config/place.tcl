@@ -22,9 +22,11 @@ set repair_max_utilization 72
 # and the large ones need fewer cells for a tree.
 set place_repair_dont_use {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_* BUFx4_ASAP7_75t_* BUFx4f_ASAP7_75t_* BUFx5_ASAP7_75t_* INVxp67_ASAP7_75t_* INVx1_ASAP7_75t_* INVx2_ASAP7_75t_* HB*_ASAP7_75t_*}
 
-# Input port buffers. Outputs have none, because each is driven by its
-# register or last gate, which placement sizes for the 5 fF load.
+# Input port buffers. An output gets a buffer only where the block also
+# reads the port's net. Every other output is driven by its register or
+# last gate, which placement sizes for the 5 fF load.
 set input_port_buffer BUFx4_ASAP7_75t_L
+set output_isolation_buffer BUFx4_ASAP7_75t_L
 
 # Scan flops are sized up this ladder until their output meets this slew,
 # in ps, which leaves room for what routing adds
