@@ -149,8 +149,11 @@ ports                  direction    budget
 Every input is characterized with a ``BUFx4_ASAP7_75t_L`` driver and every
 output with a 5 fF load. The minimum delay is 0 on every port. Every input
 pin drives one ``BUFx4_ASAP7_75t_L`` of the block, so that your driver sees
-one small load. Since release 1.1 the outputs have no buffers of their own:
-each is driven by its register or last gate, sized for the 5 fF load.
+one small load. An output that the block also reads inside has a
+``BUFx4_ASAP7_75t_L`` of its own at the pin, so that your load on it does not
+slow the block's internal paths, which the timing models could not show.
+Every other output is driven by its register or last gate, sized for the
+5 fF load.
 
 Supply
 ------
