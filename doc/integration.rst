@@ -70,13 +70,13 @@ clock          period   notes
 
 The block's own tree takes ``clk`` from its pin to 10,541 flops and the 18
 macro clock pins. The Liberty models carry its latency as clock tree arcs at
-library delay (run 14):
+library delay (run 15):
 
 ===========  =====================  ===================
 corner       ``clk`` (ps)           ``pclk`` (ps)
 ===========  =====================  ===================
-slow         214 to 255             45 to 52
-fast         129 to 157             28 to 33
+slow         208 to 258             45 to 52
+fast         127 to 157             28 to 32
 ===========  =====================  ===================
 
 At the fast corner the largest ``clk`` figure is at a macro clock pin. The
@@ -88,8 +88,8 @@ then hold as stated.
 ``rst_n`` and ``presetn`` are active low and may assert asynchronously. Each
 is synchronized inside the block by two registers. The block bounds each
 reset's path from its pin to its synchronizer at one period of its own clock
-(1111 ps and 10 ns), and uses 70 ps of ``rst_n``'s bound and 58 ps of
-``presetn``'s at the slow aged corner (run 14). The models give the two
+(1111 ps and 10 ns), and uses 73 ps of ``rst_n``'s bound and 57 ps of
+``presetn``'s at the slow aged corner (run 15). The models give the two
 pins their capacitance and no timing arc, so you time them as asynchronous
 inputs in your own reset tree. Hold ``rst_n`` low for at least four
 ``clk`` cycles. Either reset may come alone, in mid-traffic, and the interface
@@ -167,7 +167,7 @@ its rail under it along the pad's whole height. Each pad covers two straps
 of its rail, and the analysis feeds them at a point every 2 um over the pad
 (432 points). Your grid and bumps must give at least that feed, or the
 block's drop figures (VDD 2.17 %, VSS 2.07 % of the 3 % limit at the
-fast corner in run 14) no longer hold. The SoC grid's own drop to the block's
+fast corner in run 15) no longer hold. The SoC grid's own drop to the block's
 pins comes on top.
 
 Hand-off views
@@ -214,10 +214,10 @@ in all four models, so you apply your own derates to them as to any cell.
 ``make check-models`` times the block at each model's corner and mode and
 compares it with the model, port group by port group, within 3 ps. The
 tolerance covers the ideal input ramp that a model assumes where the block
-is timed through a ``BUFx4_ASAP7_75t_L`` on each input. In run 14 every port
-group of every model agreed within 3 ps but one: the models read the setup of
-``apb_penable`` 18.5 ps (slow) and 5.6 ps (fast) above the block, so they ask
-more of your side on that pin than the block needs. No cause was found.
+is timed through a ``BUFx4_ASAP7_75t_L`` on each input. In run 15 every port
+group of every model agreed with the block within 0.84 ps. A model cannot
+tie an input's setup to the load on another pin, so no output net of the
+block has a reader inside besides the buffer to its pin.
 
 The SDC files are each mode's constraints read on the routed block and
 written out again, so they need none of the project's constraint scripts.

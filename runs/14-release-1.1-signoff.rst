@@ -80,7 +80,9 @@ in ``signoff/pending``, and ``make signoff`` ended with a non-zero status for
 it alone. The port has one ``BUFx4`` at its pin, held at its size, and two
 endpoints, ``u_apb.ctrl[1:0]``. The block's path from it was read and holds
 nothing unusual (the input buffer, a ``NAND5xp2``, a repair buffer, an
-inverter and an ``OAI221xp5``); no cause was found.
+inverter and an ``OAI221xp5``); no cause was found. Run 15 found the cause
+afterwards: the ``NAND5xp2`` also reads ``apb_pready``'s port net, whose
+load the model takes larger than the block's 5 fF.
 
 Worst paths
 -----------

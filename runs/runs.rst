@@ -143,3 +143,12 @@ sign-off. Each run has its record beside this table.
      - 0 router violations, DRC and LVS pass
      - 82,019 / 96,983
      - SIGNOFF PASS, 29 checks; own checks miss the ``apb_penable`` timing model row only
+   * - 15
+     - release 1.1 again: ``make signoff`` from a clean checkout, ``--record``
+     - +75.9 (sign-off)
+     - 0
+     - 5.4
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 82,019 / 96,922
+     - SIGNOFF PASS, 29 checks, and every own check; outputs read inside are buffered, the models agree within 0.84 ps

@@ -10,19 +10,17 @@ fill bus through one register stage. The block is hardened flat on ASAP7 at
 900 MHz (SS, 0.63 V, 100 C) as `yampa_rob`, with nine 64 x 64 1R1W register
 file macros, and is placed twelve times in the SoC.
 
-![Floorplan of run 14: the placed cells coloured by the unit they belong to (a cell without a unit in its name takes the unit of most of its neighbours in the netlist), the destination macro at the top of the west band, the operand and retirement macro columns with the logic band between them, and the east band with the fill channel and its fence](doc/floorplan.png)
+![Floorplan of run 15: the placed cells coloured by the unit they belong to (a cell without a unit in its name takes the unit of most of its neighbours in the netlist), the destination macro at the top of the west band, the operand and retirement macro columns with the logic band between them, and the east band with the fill channel and its fence](doc/floorplan.png)
 
-The routed layout of run 14, with the supply wires left out, is in
+The routed layout of run 15, with the supply wires left out, is in
 `doc/layout.png`.
 
 **Sign-off state.** The block is signed off. Release 1.1 is commit
-221b585, and `make signoff` from a clean checkout of it ended with SIGNOFF
-PASS in run 14 (`runs/14-release-1.1-signoff.rst`): 29 checks passed, and the
-rest do not apply. The layout holds 96,983 placed cells, under the
-ceiling of 98,000, and every own check of the layout passes. One own check
-of the hand-off does not: the slow timing models read the setup of
-`apb_penable` 18.5 ps above the block, so `make signoff` still ends with a
-non-zero status, and `signoff/pending` carries that row. Release 1.0 (commit
+c8149e7, and `make signoff` from a clean checkout of it ended with SIGNOFF
+PASS in run 15 (`runs/15-release-1.1-output-buffers.rst`): 29 checks
+passed, and the rest do not apply. Every own check passed too, so `make
+signoff` ended with status 0, and `signoff/pending` is empty. The layout
+holds 96,922 placed cells, under the ceiling of 98,000. Release 1.0 (commit
 ab2aa15, run 12) stays buildable from its commit.
 
 RTL freeze
@@ -43,9 +41,9 @@ at 1.4 to 1, and the floorplan script now takes this core from its settings:
 Release 1.1
 -----------
 
-Release 1.1 is commit 221b585. It keeps the RTL, the synthesized netlist, the
+Release 1.1 is commit c8149e7. It keeps the RTL, the synthesized netlist, the
 limits, the outline, the macros and their places of release 1.0, and brings
-the placed count from 123,093 to 96,983 by changes to the layout flow, each
+the placed count from 123,093 to 96,922 by changes to the layout flow, each
 from a cause that run 13 (`runs/13-repair-by-cause.rst`) records:
 
 - the placer's own repair passes are not kept; they had rebuffered every net
@@ -58,38 +56,46 @@ from a cause that run 13 (`runs/13-repair-by-cause.rst`) records:
 - setup is repaired by sizing first and then on the failing paths alone,
   slews on the routes only where the extracted wires show them, and hold
   on the global routes and in the ECO, no longer right after the tree;
-- the outputs have no port buffers; each input keeps a `BUFx4` at its pin,
-  and each scan output a buffer on a net of its own name;
+- each input keeps a `BUFx4` at its pin, and so does each output that the
+  block also reads inside (105 of them); the other outputs have no port
+  buffer, and each scan output has a buffer on a net of its own name;
 - the ECO gives each group of far macro clock buffers a repeater of its own
   and legalizes its cells with their neighbours free, and trunks that
   detailed routing took off M5 and M6 are routed alone again.
 
-Figures come from sign-off run 14 (`runs/14-release-1.1-signoff.rst`) on
-commit 221b585 and the project's own checks in the same run, against release
-1.0's run 12. Timing figures that pass through the macros rest on their
+An earlier commit of release 1.1, 221b585, passed sign-off in run 14
+(`runs/14-release-1.1-signoff.rst`), but its slow timing models read the
+setup of `apb_penable` 18.5 to 19.4 ps above the block: `apb_pready`'s
+register drove the port and a gate on `apb_penable`'s path, and the model
+times that path at a larger load on the port than the block's 5 fF. The
+buffers on outputs that the block reads came from that (run 15).
+
+Figures come from sign-off run 15 (`runs/15-release-1.1-output-buffers.rst`)
+on commit c8149e7 and the project's own checks in the same run, against
+release 1.0's run 12. Timing figures that pass through the macros rest on their
 typical-only Liberty view and are estimates.
 
-| target | requirement | release 1.1 (run 14) | release 1.0 (run 12) | met |
+| target | requirement | release 1.1 (run 15) | release 1.0 (run 12) | met |
 | --- | --- | --- | --- | --- |
-| core clock, function | 900 MHz (1111 ps), slow aged corner | +85.1 ps setup slack in `func_aged` at SS | +70.4 ps | yes |
-| hold | fast corner, fresh and aged | +6.8 ps | +6.5 ps | yes |
+| core clock, function | 900 MHz (1111 ps), slow aged corner | +75.9 ps setup slack in `func_aged` at SS | +70.4 ps | yes |
+| hold | fast corner, fresh and aged | +5.4 ps | +6.5 ps | yes |
 | scan shift | 100 MHz | met in `shift` and `shift_aged` | met | yes |
 | uncertainty, port budgets, drivers, loads | as the limits give | sign-off's sdc check passes | passes | yes |
-| clock skew / insertion | 80 ps / 350 ps | 41.6 ps / 255 ps at the slow corner (own report) | 60.0 / 300 ps | yes |
-| transition, data / clock | 100 ps / 60 ps | highest data pin 97.0 ps (sign-off), clock 50.2 ps (own report) | 91.9 ps | yes |
-| clock trunk layers | M5 and M6 above the last buffer level | no trunk wire off them; 2,173 pin access pieces (48.8 um) | none off them | yes |
+| clock skew / insertion | 80 ps / 350 ps | 50.8 ps / 258 ps at the slow corner (own report) | 60.0 / 300 ps | yes |
+| transition, data / clock | 100 ps / 60 ps | highest data pin 95.7 ps (sign-off), clock 47.5 ps (own report) | 91.9 ps | yes |
+| clock trunk layers | M5 and M6 above the last buffer level | no trunk wire off them; 2,181 pin access pieces (50.3 um) | none off them | yes |
 | static IR drop | 3 % per rail | VDD 2.17 %, VSS 2.07 % | VDD 2.17 %, VSS 2.04 % | yes |
 | routing layers, DRC, LVS | M1 to M7 signals; no class beyond a stock block's | pass | pass | yes |
-| SLVT share | at most 25 % | 6.9 % | 4.8 % | yes |
+| SLVT share | at most 25 % | 5.3 % | 4.8 % | yes |
 | outline | 1.4 to 1 at 47 %, die at most 26,310 um2 | 191.8 x 137.2 um (26,308 um2), 46.9 % on the synthesized netlist | same | yes |
-| placed cells | at most 98,000 (own check) | 96,983 (82,019 synthesized) | 123,093 | yes |
-| standard cell area | no limit | 12,813.7 um2 | 13,651.1 um2 | - |
-| power | no limit | 110.8 mW, 72.8 mW of it in the macros on the bench workload | 108.4 mW, 72 mW in the macros | - |
+| placed cells | at most 98,000 (own check) | 96,922 (82,019 synthesized) | 123,093 | yes |
+| standard cell area | no limit | 12,706.2 um2 | 13,651.1 um2 | - |
+| power | no limit | 110.3 mW, 72.8 mW of it in the macros on the bench workload | 108.4 mW, 72 mW in the macros | - |
 | throughput | 4 dispatched, 4 retired a cycle | 4.0 and 4.0 (bench workload) | same | yes |
 | bench, coverage, mutants | pass, 90 % lines and branches | pass; 99.7 % lines, 99.2 % branches; 93 % of the general and 90 % of the control mutants caught | pass; 99.7 %, 99.2 %; 93 % and 90 % | yes |
 | gate simulation, equivalence, crossings | pass | pass | pass | yes |
 | scan shift, four-state reset check | every chain; no unknown control output | 16 chains, 10,541 registers; pass | pass | yes |
-| hand-off views | rebuilt equal, models true to the block | rebuilt check passes; 34 of 35 port groups within 3 ps, `apb_penable` setup 18.5 ps over in the slow models | every group within 2.2 ps | no |
+| hand-off views | rebuilt equal, models true to the block | rebuilt check passes; every port group of the four models within 0.84 ps | every group within 2.2 ps | yes |
 
 Release 1.0
 -----------
@@ -113,28 +119,32 @@ the neighbours' obligations, scan, and the figures that are estimates.
 
 Release 1.0's figures stand beside release 1.1's in the table above. Its
 flow's own timing read the parasitics that sign-off extracts: +70.6 ps
-against sign-off's +70.4 ps, where release 1.1 reads +85.1 ps in both.
+against sign-off's +70.4 ps, where release 1.1 reads +76.1 ps in the flow and
++75.9 ps at sign-off.
 
 Known weaknesses
 ----------------
 
-- The placed count, 96,983, is twice the first plan's 49,000 and 1,017
+- The placed count, 96,922, is twice the first plan's 49,000 and 1,078
   under the ceiling. The 8-read 4-write ARF, the write queues, the operand
   path, the entry status and the alias table make 82,019 synthesized cells,
-  and the layout adds 11,729 repair buffers for the 100 ps transition limit
-  and 2,761 hold cells, 1,008 of them on paths from inputs whose minimum
-  delay is 0. The plan derives the size unit by unit.
-- The slow timing models read the setup of `apb_penable` 18.5 to 19.4 ps
-  above the block (pessimistic), and no cause was found (run 14). The
-  other 34 port groups agree within 3 ps.
+  and the layout adds 11,711 repair buffers in placement for the 100 ps
+  transition limit and 2,473 hold cells, 872 of them on paths from inputs
+  whose minimum delay is 0 (run 15). The plan derives the size unit by
+  unit.
 - The layout's margins are thin in places: the highest data transition is
-  97.0 ps against 100 ps, and hold +6.8 ps. In run 13's trials, densities
+  95.7 ps against 100 ps, and hold +5.4 ps (run 15). In run 13's trials, densities
   of 0.72 to 0.85 each left one small failure (a trunk jog, a macro clock
   slew, an ECO buffer chain in a full region) that a flow step now mends;
   another netlist may find a new one.
+- Output nets are kept free of readers inside by a rule of the placement
+  script alone. No own check looks for such a reader on the final layout;
+  one that a later stage added would show only as a model row of `make
+  check-models` that differs from the block, as `apb_penable` did in
+  run 14.
 - Every RVT cell of synthesis takes its LVT twin before placement; power
-  on the workload rose from 108.4 to 110.8 mW while the cell area fell
-  6 %, and the split of that rise was not measured.
+  on the workload rose from 108.4 to 110.3 mW while the cell area fell
+  7 %, and the split of that rise was not measured.
 - The macros have typical Liberty views only, so every path and the drop
   through them are estimates. Sign-off adds 3 mW to each macro's own
   Liberty power, so the drop analysis carries 72 mW of macros.
@@ -146,7 +156,7 @@ Known weaknesses
   300 ps of slew at sign-off only (run 11); the own transition check cannot
   see such a net.
 - Sign-off's DRC runs the kit's deck on 56 of the die's 280 windows; the
-  other windows were not checked in runs 12 and 14.
+  other windows were not checked in runs 12, 14 and 15.
 - The router's port timing reads 18 to 40 ps pessimistic against
   sign-off's, so the ECO repairs some port paths that need nothing.
 - Four mutants survive as equivalent under the specification: two reset
