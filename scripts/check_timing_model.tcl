@@ -99,6 +99,23 @@ dict for {clock ports} $launch {
   set_input_delay 0 -clock $clock $ports
 }
 
+# Stop on an output whose net has a reader inside. The parent's load on
+# the port would then slow the block's own paths through that reader, which
+# a model cannot tie to the pin's load: its writer times them at a larger
+# load than the block's 5 fF, and the check below would compare unlike
+# figures.
+set read_inside {}
+foreach port [all_outputs] {
+  set net [get_nets -quiet -of_objects $port]
+  if {$net ne "" && [get_pins -quiet -of_objects $net -filter "direction == input"] ne ""} {
+    lappend read_inside [get_full_name $port]
+  }
+}
+if {$read_inside ne {}} {
+  check_result $check 1 "[llength $read_inside] outputs are read inside on the port's net,\
+    [join [lrange $read_inside 0 4] {, }][expr {[llength $read_inside] > 5 ? ", ..." : ""}]"
+}
+
 # Note the macros, whose Liberty is typical only
 set macros [dict create]
 foreach inst [macro_insts] {
