@@ -165,6 +165,12 @@ not local, so every later stage took other paths. Setup fell by 9.2 ps and
 hold by 1.4 ps, both still met at sign-off; skew rose by 9.2 ps within its
 80 ps limit.
 
+After this run, commit e336195 made the model check stop on any output whose
+net has a reader inside. ``make check-models`` with it passed on the working
+tree's layout, equal to this run's, and failed on run 14's final database,
+naming 7 outputs (``apb_pready`` and ``opnd_ready[7:4]`` first). Run 15's
+own checks above ran without it.
+
 What was not run: sign-off's DRC judges 56 of the 280 windows, as in runs
 12 and 14. The bench was not run at 8 and 16 result cache lines on this
 layout's netlist; the RTL is unchanged.

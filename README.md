@@ -138,10 +138,10 @@ Known weaknesses
   slew, an ECO buffer chain in a full region) that a flow step now mends;
   another netlist may find a new one.
 - Output nets are kept free of readers inside by a rule of the placement
-  script alone. No own check looks for such a reader on the final layout;
-  one that a later stage added would show only as a model row of `make
-  check-models` that differs from the block, as `apb_penable` did in
-  run 14.
+  script. Since commit e336195, after run 15, `make check-models` also fails
+  on any output whose net has a reader inside. It passes on the working
+  tree's layout, equal to run 15's, and failed on run 14's (7 outputs),
+  but run 15's own checks ran without it.
 - Every RVT cell of synthesis takes its LVT twin before placement; power
   on the workload rose from 108.4 to 110.3 mW while the cell area fell
   7 %, and the split of that rise was not measured.
