@@ -133,10 +133,10 @@ Known weaknesses
   whose minimum delay is 0 (run 15). The plan derives the size unit by
   unit.
 - The layout's margins are thin in places: the highest data transition is
-  95.7 ps against 100 ps, and hold +5.4 ps (run 15). In run 13's trials, densities
-  of 0.72 to 0.85 each left one small failure (a trunk jog, a macro clock
-  slew, an ECO buffer chain in a full region) that a flow step now mends;
-  another netlist may find a new one.
+  95.7 ps against 100 ps, and hold +5.4 ps (run 15). In run 13's trials,
+  densities of 0.72 to 0.85 each left one small failure (a trunk jog, a
+  macro clock slew, an ECO buffer chain in a full region) that a flow step
+  now mends; another netlist may find a new one.
 - Output nets are kept free of readers inside by a rule of the placement
   script. Since commit e336195, after run 15, `make check-models` also fails
   on any output whose net has a reader inside. It passes on the working
