@@ -30,6 +30,9 @@ puts "threshold: $swapped cells from RVT to LVT"
 # after placement, and builds whole trees of its own with fewer.
 remove_buffers
 
+# Place the spare cell groups, fixed and held, before anything else moves
+source $flow_dir/spare_cells.tcl
+
 # Place for timing and routability. The placer's own repair passes are not
 # kept: they rebuffered every net at overflows of 0.3 and 0.18, where the
 # wires are still far from their final length, and added 36,000 buffers.

@@ -242,7 +242,7 @@ read_constraints 1
 repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again
 foreach sdc [concat $::env(FRESH_SDCS) $::env(AGED_SDC)] {
   read_constraints 1 $sdc
-  repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again
+  repair_timing -hold -hold_margin $eco_mode_hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
   timing_summary "hold under [file tail $sdc], fast role"
 }
 
@@ -257,11 +257,85 @@ timing_summary "setup under [file tail $::env(AGED_SDC)], slow role"
 # Check hold again under the aged constraints at the fast role
 set ::env(TIMING_ROLE) fast
 read_constraints 1 $::env(AGED_SDC)
-repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again
+repair_timing -hold -hold_margin $eco_mode_hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
 timing_summary "hold under [file tail $::env(AGED_SDC)], fast role"
 
 # Repair the slews of the nets that hold buffers lengthened
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+
+# Size up the drivers of the data nets that stay over the transition
+# target, at the slow corner, or give the largest size the SLVT twin. This
+# adds no cell, where a buffer in full rows was moved away from its driver
+# and left a string of buffers behind it. Scan flops may take a larger scan
+# flop here, as in placement.
+proc larger_twin {name} {
+  if {![regexp {^([A-Za-z0-9]+?)(x[p0-9]+f?)_ASAP7_75t_([A-Z]+)$} $name -> family drive vt]} {
+    return ""
+  }
+  set own [lindex [get_lib_cells */$name] 0]
+  set twins {}
+  foreach cell [get_lib_cells */${family}x*_ASAP7_75t_$vt] {
+    set twin [get_name $cell]
+    set barred 0
+    foreach pattern $::dont_use_cells {
+      if {[string match $pattern $twin] && $family ne "SDFH"} {
+        set barred 1
+      }
+    }
+    if {!$barred && $twin ne $name && [sta::equiv_cells $own $cell]
+        && [get_property $cell area] > [get_property $own area]} {
+      lappend twins [list $twin [get_property $cell area]]
+    }
+  }
+  if {$twins ne {}} {
+    return [lindex [lsort -unique -real -index 1 $twins] 0 0]
+  }
+  if {$vt ne "SL" && [get_lib_cells -quiet */${family}${drive}_ASAP7_75t_SL] ne ""} {
+    return ${family}${drive}_ASAP7_75t_SL
+  }
+  return ""
+}
+set ::env(TIMING_ROLE) slow
+read_constraints 1 $::env(AGED_SDC)
+set_max_transition $eco_data_slew_target [current_design]
+set_max_transition -clock_path $eco_clock_slew [all_clocks]
+for {set round 0} {$round < $eco_sizing_rounds} {incr round} {
+  set drivers [dict create]
+  tee -variable slews -quiet {report_check_types -max_slew -violators -digits 1}
+  foreach line [split $slews "\n"] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+} $line -> pin limit slew] && $limit > $eco_clock_slew} {
+      set load [get_pins -quiet $pin]
+      if {$load eq ""} {
+        continue
+      }
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+      if {$driver ne ""} {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+  }
+  set sized 0
+  foreach name [dict keys $drivers] {
+    set inst [[block] findInst [string map {\\ {}} $name]]
+    if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set twin [larger_twin $master]
+    if {$twin eq ""} {
+      puts "transition target: $name, a $master, has no larger twin"
+      continue
+    }
+    replace_cell $name $twin
+    puts "transition target: $name from $master to $twin"
+    incr sized
+  }
+  puts "transition target: round $round sized $sized drivers of [dict size $drivers] over $eco_data_slew_target ps"
+  if {$sized == 0} {
+    break
+  }
+}
+set_max_transition $eco_data_slew [current_design]
 
 # Sort the cells into unchanged and new or resized
 set changed {}

@@ -46,7 +46,7 @@ floorplan_inputs = flow/1_floorplan.tcl flow/config/floorplan.tcl flow/pins.tcl 
 power_inputs     = flow/2_power.tcl flow/config/power.tcl $(FLOW_DIR)/1_floorplan.hash
 scan_inputs      = flow/3_scan.tcl flow/config/scan.tcl flow/scan_swap.tcl \
                    flow/scan_stitch.tcl $(FLOW_DIR)/2_power.hash
-place_inputs     = flow/4_place.tcl flow/config/place.tcl flow/macro_ties.tcl $(wildcard $(FLOW_HOOKS)/*.tcl) \
+place_inputs     = flow/4_place.tcl flow/config/place.tcl flow/macro_ties.tcl flow/spare_cells.tcl $(wildcard $(FLOW_HOOKS)/*.tcl) \
                    $(FLOW_DIR)/3_scan.hash
 cts_inputs       = flow/5_cts.tcl flow/config/cts.tcl $(wildcard $(FLOW_HOOKS)/*.tcl) $(FLOW_DIR)/4_place.hash
 route_inputs     = flow/6_route.tcl flow/config/route.tcl $(wildcard $(FLOW_HOOKS)/*.tcl) \
@@ -146,6 +146,7 @@ flow-place-reports: $(FLOW_DIR)/4_place.odb
 	-@$(call stage_script,4_place,REPORT_SDC=$(AGED_SDC) REPORT_CORNER=fast,report_timing)
 	-@$(call stage_script,4_place,,report_utilization)
 	-@$(call stage_script,4_place,,report_vt_share)
+	-@$(call stage_script,4_place,,report_spares)
 
 flow-cts-reports: $(FLOW_DIR)/5_cts.odb
 	-@$(call stage_script,5_cts,REPORT_CORNER=slow,report_clock_tree)
@@ -161,6 +162,7 @@ flow-final-reports: $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco.spef
 	@$(call own_check,7_eco,,report_utilization)
 	-@$(call stage_script,7_eco,ORIGIN_STAGES='3_scan 4_place 5_cts 6_route 6_final',report_cell_origin)
 	@$(call own_check,7_eco,,report_vt_share)
+	@$(call own_check,7_eco,,report_spares)
 	@$(call own_check,7_eco,REPORT_CORNER=slow,report_clock_tree)
 	@$(call own_check,7_eco,REPORT_CORNER=fast,report_clock_tree)
 	@$(call own_check,7_eco,STAGE_DB= STAGE_DEF=$(FLOW_DIR)/7_eco.def,report_clock_wires)

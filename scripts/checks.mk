@@ -1,6 +1,6 @@
 # Scan shift, four-state and timing model checks
 
-NETLIST_FINAL ?= build/flow/7_eco.v
+NETLIST_FINAL ?= $(FLOW_DIR)/7_eco.v
 SCAN_CHAINS   ?= build/flow/scan_chains.txt
 CHECKS_DIR    ?= $(BUILD)/checks
 CHECK_THREADS ?= 4
@@ -62,3 +62,21 @@ check-transitions-fails:
 	@grep -E '^CHECK (PASS|FAIL)' $(TRANSITION_BAD_DIR)/report.log || { echo "FAIL: the transition check stopped without a result"; tail -5 $(TRANSITION_BAD_DIR)/report.log; exit 1; }
 	@grep -q '^CHECK FAIL' $(TRANSITION_BAD_DIR)/report.log
 	@echo "the transition check failed on the weakened layout, as it must"
+
+# The spare check has to fail on a layout in which a stage changed a
+# spare, here the final layout with one spare NAND2 resized
+SPARES_BAD_DIR ?= $(CHECKS_DIR)/spares_bad
+.PHONY: check-spares-fails
+check-spares-fails:
+	@mkdir -p $(SPARES_BAD_DIR)/reports
+	@STAGE_DB=$(FLOW_DIR)/7_eco.odb BAD_DB=$(SPARES_BAD_DIR)/resized_spare.odb \
+	  SPOIL_SPARE=spare_00_nand2xp5 SPOIL_MASTER=NAND2x1_ASAP7_75t_L \
+	  $(PNR) -exit scripts/spoil_spare.tcl > $(SPARES_BAD_DIR)/spoil.log 2>&1 || { tail -5 $(SPARES_BAD_DIR)/spoil.log; exit 1; }
+	@grep '^spoiled' $(SPARES_BAD_DIR)/spoil.log
+	@if env FLOW_DIR=$(SPARES_BAD_DIR) STAGE_DB=$(SPARES_BAD_DIR)/resized_spare.odb \
+	  SPARE_LIST=$(FLOW_DIR)/reports/4_place_spares.txt \
+	  $(PNR) -exit scripts/report_spares.tcl > $(SPARES_BAD_DIR)/report.log 2>&1; then \
+	  echo "FAIL: the spare check passed the layout with a resized spare"; exit 1; fi
+	@grep -E '^CHECK (PASS|FAIL)|^changed' $(SPARES_BAD_DIR)/report.log || { echo "FAIL: the spare check stopped without a result"; tail -5 $(SPARES_BAD_DIR)/report.log; exit 1; }
+	@grep -q '^CHECK FAIL' $(SPARES_BAD_DIR)/report.log
+	@echo "the spare check failed on the layout with a resized spare, as it must"

@@ -10,6 +10,12 @@ set eco_clock_slew 60
 set eco_slew_margin 0
 set eco_clock_slew_margin 15
 
+# Drivers of data nets over this transition, in ps, are sized up in place,
+# up to this many steps, so that a later metal-only change that lengthens a
+# net has room under 100 ps. In release 1.1 ten drivers were over 92 ps.
+set eco_data_slew_target 92
+set eco_sizing_rounds 2
+
 # Clock drivers are sized up this ladder where their sinks miss the clock
 # slew limit, since repair_design leaves clock nets alone.
 set eco_clock_ladder {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
@@ -29,10 +35,15 @@ set eco_clock_group_span 20
 
 # Timing margins in ps. The ECO reads the parasitics that sign-off
 # extracts, so the margins only cover the nets that it routes again, which
-# are timed on estimates until the final reports extract them.
+# are timed on estimates until the final reports extract them. Hold under
+# each sign-off mode's constraints is repaired to a wider margin, which
+# leaves room for a later metal-only change that reroutes nets near a
+# short path. Only the ends under that margin are padded: without that, the
+# repair padded ends that met it narrowly too, and put in 216 buffers for
+# two ends under 7 ps.
 set eco_setup_margin 5
 set eco_hold_margin 2
-
+set eco_mode_hold_margin 9
 # Rounds of detailed routing that may follow the first one, each after the
 # wires of the nets in violation are taken off
 set eco_route_retries 2

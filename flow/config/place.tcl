@@ -38,3 +38,32 @@ set flop_slew_target 92
 set macro_tie_buffer BUFx12f_ASAP7_75t_L
 set macro_tie_fanout 8
 set macro_tie_offset 3.0
+
+# Spare cells: the gates that a metal-only change most often needs, in
+# groups of one each, with a tie-high and a tie-low cell a group. Inputs
+# of the NOR and OAI gates are tied high and all others low, so that half
+# the outputs rest high and half low.
+set spare_masters {
+  INVx1_ASAP7_75t_L INVx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  NAND2xp5_ASAP7_75t_L NOR2xp33_ASAP7_75t_L AOI22xp5_ASAP7_75t_L OAI22xp5_ASAP7_75t_L
+  NAND4xp25_ASAP7_75t_L NOR4xp25_ASAP7_75t_L XOR2xp5_ASAP7_75t_L
+}
+set spare_tie_high_masters {NOR2xp33_ASAP7_75t_L NOR4xp25_ASAP7_75t_L OAI22xp5_ASAP7_75t_L}
+set spare_tie_high TIEHIx1_ASAP7_75t_L
+set spare_tie_low TIELOx1_ASAP7_75t_L
+
+# Spare grid by region: name, box x0 y0 x1 y1 and pitch x y, in um. The
+# counters and registers of u_csr fill the north of the logic band, so it
+# gets four groups within 8 um of any of them. The west band holds most of
+# the registers at 150 to 340 flops per 400 um2 and gets a 23 by 22.5 um
+# grid. The rest of the logic band and the east band, with its fill
+# channel, get a coarser one.
+set spare_regions {
+  csr        128.9 108.0 149.9 135.8  10.5 13.9
+  logic_band 128.9   1.1 149.9 108.0  21.0 35.6
+  east_band  162.6   1.1 190.7 135.8  28.1 44.9
+  west_band    1.1   1.1 116.2 135.8  23.0 22.5
+}
+set spare_reach 4.0
+set spare_macro_clearance 2.16
+set spare_max_cells 500
