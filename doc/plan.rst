@@ -455,6 +455,111 @@ every other stack of the block is aligned to. The two pieces take VDD from
 the M5 straps that cross them and from the rails, the grid check finds every
 pin connected, and the drop analysis includes them as they are.
 
+Spare cells
+-----------
+
+From release 1.2 the base layers carry spare gates, so that a small
+functional fix can be made by metal alone. The gates are those that such
+fixes most often need: inverters and buffers of two strengths for slew and
+hold, two-input NAND and NOR for single terms, AOI22 and OAI22 for a mux or
+a two-term sum, four-input NAND and NOR for wide compares and decodes, and an
+XOR2 for a count or a parity. A group holds one of each and one TIEHI and one
+TIELO cell.
+
+================================  ==============================================
+cell (all LVT)                    serves
+================================  ==============================================
+``INVx1``, ``INVx4``              an inversion, a weak or a strong one
+``BUFx2``, ``BUFx6f``             hold delay, a slow net split or driven
+``NAND2xp5``, ``NOR2xp33``        one new term
+``AOI22xp5``, ``OAI22xp5``        a mux or a two-term sum, or a NAND2 or NOR2
+                                  with one pair tied
+``NAND4xp25``, ``NOR4xp25``       a decode or compare of up to four bits, or an
+                                  inverter with three inputs tied
+``XOR2xp5``                       a count bit or a parity
+``TIEHIx1``, ``TIELOx1``          the group's tie values
+================================  ==============================================
+
+Every spare input is tied, the NOR and OAI inputs to the group's TIEHI and
+all others to its TIELO, so that half the outputs rest high and half low.
+Every spare output is open. There is no spare flip-flop: a tied flop would
+stop the scan stitching and the tree builder, and a change that needs a
+register takes new base layers. The structure check of sign-off does not
+report tied inputs or open outputs of a cell, so no allowance names the
+spares. The list of spares is ``4_place_spares.txt``, which placement
+writes, and the spare report holds the layout to it.
+
+Placement puts the groups on a grid before global placement, each group in
+one row with a site between cells, outside the macros with their 2.16 um
+halos, the pin strips and the fill fence. A group that finds no free row
+within 4 um of its grid point is left out. The cells are fixed and held, so
+buffer removal, the threshold swap, repair, the clock tree and the timing
+ECO neither move, resize, swap nor use them. They are combinational, so no
+scan chain or clock net reaches them.
+
+The grid is densest over the conflict counters of ``u_csr``, where the 128
+counter flops stand in an 11 x 16 um patch at the north of the logic band.
+Elsewhere it follows the registers: the west band holds most of them, at 150
+to 340 flops per 400 um2 in the layout of release 1.1.
+
+============  =====================  =============  ======
+region        box (um)               pitch (um)     groups
+============  =====================  =============  ======
+``csr``       128.9-149.9 x 108-136  10.5 x 13.9    4
+logic band    128.9-149.9 x 1-108    21 x 35.6      3
+east band     162.6-190.7 x 1-136    28 x 44.9      2
+west band     1.1-116.2 x 1-136      23 x 22.5      29
+============  =====================  =============  ======
+
+The east band loses its middle point to the fill fence, and the west band
+one point to the destination macro, so the layout has 38 groups of 13 cells,
+494 cells with the ties. The plan allows 500, within the ceiling of 98,000
+placed cells.
+
+Margin for a metal change
+-------------------------
+
+A metal-only change cannot resize a cell, and routing its nets again can
+move nearby wires. Release 1.2 therefore closes with more margin than
+release 1.1 (+5.4 ps of hold at the fast aged corner, 95.7 ps of data
+transition) on two figures:
+
+- hold at least +8 ps at the fast aged corner. A block's hold inside a flat
+  SoC timing run reads 4 to 6 ps lower than alone, and a changed net can
+  lose a few picoseconds more, so +8 ps leaves the SoC a positive margin
+  after both. The timing ECO pads hold to 9 ps under each sign-off mode, at
+  the ends under 9 ps only.
+- highest data transition at most 93 ps at the slow corner. Such a net can
+  then grow by about 7% before it reaches the 100 ps limit. The timing ECO
+  sizes up in place, or moves to the SLVT twin, the drivers of data nets
+  over 92 ps. Two drivers already at their largest size stay just over it.
+
+Both cost cells: the hold padding about 120 buffers, the sizing none.
+
+Release 1.3 change
+------------------
+
+Release 1.3 changes ``CONFLICT[b]``: any access returns the count and
+restarts the counter from the same cycle's event. In the gate netlist of
+release 1.2 this is, for each bank, the write term of the clear decode and
+the low bit's load on a clear:
+
+- The write bit enters the clear decode through one OR2 of the strobe's
+  complement and the write bit, whose readers reach both the counters and
+  ``STATUS``. The readers that reach only the counters move to the strobe's
+  complement, which drops the write term for them and needs no gate.
+- The low bit's new next state is ``old | (seen & ~count & ~reset)``, where
+  ``old`` is the old next state, ``seen`` the bank's event register and
+  ``count`` the counter's count enable, so the term is 1 only in a clearing
+  cycle with an event. One spare slot builds it: the NAND2, NOR4, NOR2 and
+  INVx1 of a group, or its AOI22, NAND4 and OAI22, so one group serves two
+  banks.
+
+The ECO stage assigns the four banks to slots of the four ``csr`` groups so
+that the longest way from the old low-bit gate through the slot to the
+register is as short as it can be. Its report lists every net cut, every
+spare used with its distance to each cell it joins, and the wire added.
+
 Result cache size
 -----------------
 

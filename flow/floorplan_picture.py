@@ -21,6 +21,7 @@ def fail(message):
 physical_master = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 neutral_name = re.compile(r"^(clkbuf|clock_macro_buffer|scan_enable_tree|hold|input|output|"
                           r"load_slew|rebuffer)")
+spare_name = re.compile(r"^(spare_\d\d)_\w+$")
 
 # Read the sizes of the sites and masters
 sizes = {}
@@ -92,7 +93,7 @@ with open(def_path) as design:
                 statement += " " + stripped
             if statement and ("+" in statement or statement.endswith(";")):
                 head = statement.split("+")[0].rstrip(" ;")
-                net_members.append(connection.findall(head))
+                net_members.append((head.split()[1], connection.findall(head)))
                 statement = ""
             continue
         statement = (statement + " " + stripped).strip()
@@ -123,8 +124,12 @@ if not components:
 print(f"floorplan picture: read {def_path}: {len(components)} components, "
       f"{len(regions)} regions, {len(pins)} pins, {len(net_members)} nets")
 
-# Sort the components into macros, placed cells and physical cells
+# Sort the components into macros, spare cells, placed cells and physical
+# cells. Spare cells stay out of the units, their counts and the neighbour
+# votes, because a used spare joins whatever logic a metal change gave it.
 macros = {}
+spares = {}
+spare_groups = collections.defaultdict(dict)
 cells = {}
 for name, (master, x, y, orient) in components.items():
     if master not in sizes:
@@ -133,8 +138,12 @@ for name, (master, x, y, orient) in components.items():
     if orient in ("E", "W", "FE", "FW"):
         width, height = height, width
     box = (x, y, x + round(width * units_per_micron), y + round(height * units_per_micron))
+    spare = spare_name.match(name)
     if master in macro_masters:
         macros[name] = box
+    elif spare:
+        spares[name] = spare.group(1)
+        spare_groups[spare.group(1)][name] = box
     elif not physical_master.match(master):
         cells[name] = box
 if not macros:
@@ -143,6 +152,18 @@ fence_name = "fill_fence"
 if fence_name not in regions:
     fail(f"no region {fence_name} is defined in {def_path}")
 print(f"floorplan picture: {len(macros)} macros, {len(cells)} cells, regions {' '.join(sorted(regions))}")
+
+# Find the used spare cells
+used_spares = {}
+for net, members in net_members:
+    for instance, pin in members:
+        group = spares.get(instance)
+        if group and net not in (group + "_high", group + "_low"):
+            used_spares[instance] = group
+print(f"floorplan picture: {len(spare_groups)} spare groups of {len(spares)} cells, "
+      f"{len(used_spares)} used")
+for name in sorted(used_spares):
+    print(f"floorplan picture: used spare {name}")
 
 
 # Name the unit of a cell by its first instance token. Generate scopes
@@ -170,7 +191,7 @@ named = len(unit)
 skipped_pins = {"CLK", "SE", "SI"}
 largest_net = 32
 neighbours = collections.defaultdict(set)
-for members in net_members:
+for net, members in net_members:
     instances = [instance for instance, pin in members
                  if instance in cells and pin not in skipped_pins]
     if 2 <= len(instances) <= largest_net:
@@ -214,6 +235,8 @@ if len(units) > len(palette):
 colours = {name: pya.QColor(palette[k]) for k, name in enumerate(units)}
 colours[neutral] = pya.QColor("#8c8c8c")
 colours[unassigned] = pya.QColor("#d9d9d9")
+spare_colour = pya.QColor("#ff00ff")
+used_colour = pya.QColor("#ffff00")
 
 # Scale the die to the image width, with the legend below it
 image_width = 900
@@ -221,7 +244,9 @@ margin = 14
 scale = (image_width - 2 * margin) / (die[2] - die[0])
 die_height = round((die[3] - die[1]) * scale)
 legend_entries = (units + [name for name in (neutral, unassigned) if counts[name]]
-                  + ["macro", "fence", "fill channel", "die and core outlines"])
+                  + ["macro"] + ["spare group"] * bool(spare_groups)
+                  + ["used spare cell"] * bool(used_spares)
+                  + ["fence", "fill channel", "die and core outlines"])
 legend_columns = 3
 legend_row = 18
 legend_rows = (len(legend_entries) + legend_columns - 1) // legend_columns
@@ -312,6 +337,32 @@ for name, box in sorted(macros.items()):
                      int(pya.Qt.AlignCenter), re.split(r"(?<!\\)[./]", name)[0])
     painter.restore()
 
+# Widen each mark to a few pixels around its cells, because a spare row
+# is about one pixel tall at this scale.
+def mark(box, colour, least_width, least_height):
+    extent = to_image(box)
+    centre = extent.center()
+    width = max(extent.width, least_width)
+    height = max(extent.height, least_height)
+    rectangle = pya.QRect(round(centre.x - width / 2), round(centre.y - height / 2),
+                          round(width), round(height))
+    painter.fillRect(rectangle, colour)
+    painter.setPen(pya.QPen(pya.QColor("#000000")))
+    painter.setBrush(pya.QBrush())
+    painter.drawRect(rectangle)
+
+
+# Mark the spare groups and used spares
+painter.setRenderHint(pya.QPainter.Antialiasing, False)
+for group, members in sorted(spare_groups.items()):
+    boxes = members.values()
+    extent = (min(box[0] for box in boxes), min(box[1] for box in boxes),
+              max(box[2] for box in boxes), max(box[3] for box in boxes))
+    mark(extent, spare_colour, 8, 8)
+for name, group in sorted(used_spares.items()):
+    mark(spare_groups[group][name], used_colour, 6, 12)
+painter.setRenderHint(pya.QPainter.Antialiasing, True)
+
 # Mark the signal pins on the die edge
 painter.setPen(pya.QPen(pya.Qt.NoPen))
 for x, y in pins:
@@ -355,6 +406,12 @@ for k, entry in enumerate(legend_entries):
     elif entry == "macro":
         painter.fillRect(swatch, pya.QColor("#eef1f5"))
         text = f"register file macro ({len(macros)})"
+    elif entry == "spare group":
+        painter.fillRect(swatch, spare_colour)
+        text = f"spare group ({len(spare_groups)})"
+    elif entry == "used spare cell":
+        painter.fillRect(swatch, used_colour)
+        text = f"used spare cell ({len(used_spares)})"
     elif entry == "fence":
         painter.fillRect(swatch, pya.QColor("#ffffff"))
         text = f"fence ({', '.join(sorted(regions))})"
