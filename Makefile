@@ -18,6 +18,9 @@ FLOW_DIR    ?= $(BUILD)/flow
 # Sources, in the order of the design description
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
+# Release 1.3, the metal-only change on release 1.2's layout
+-include flow/metal_eco.mk
+
 # Result cache size for trial synthesis; empty takes the RTL's default
 RESULT_CACHE_ENTRIES ?=
 
@@ -38,7 +41,12 @@ help:
 	@echo "make handoff            hand-off views from the final layout into $(BUILD)/handoff"
 	@echo "make views-update       copy the built LEF, Liberty and pin order into views/"
 	@echo "make check-models       each Liberty model against the block's own timing"
-	@echo "make signoff            every level from the sources to GDS, the views, then sign-off"
+	@echo "make eco-source         release 1.3: the sources with eco/ applied, in $(ECO_SRC)"
+	@echo "make eco-bench          release 1.3: lock, design and bench checks on the patched copy"
+	@echo "make eco-final          release 1.3: the metal-only change on the final layout, and its own checks"
+	@echo "make eco-signoff        release 1.3: sign-off of the change"
+	@echo "make signoff            every level from the sources to GDS, the views, then sign-off,"
+	@echo "                        for release 1.2 and then for the release 1.3 change"
 	@echo "make clean              remove $(BUILD)"
 
 # Graded technology set-up
@@ -219,6 +227,7 @@ function: | $(KIT_STAMP)
 	  --out $(BUILD)/signoff-function
 
 ci: function
+	$(MAKE) eco-bench
 	$(MAKE) place
 	$(MAKE) equiv NETLIST=$(PLACED_NETLIST)
 	$(MAKE) early
@@ -233,7 +242,12 @@ signoff: kit synth
 	$(MAKE) final || status=1; \
 	$(MAKE) handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(DESIGN_TOP) || status=1; \
-	$(MAKE) scan-shift xcheck check-models || status=1; \
+	$(MAKE) scan-shift xcheck check-models check-spares-fails || status=1; \
+	$(MAKE) eco-source eco-synth || status=1; \
+	$(MAKE) eco-final || status=1; \
+	$(MAKE) eco-handoff || status=1; \
+	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) eco-checks check-views-same-fails eco-bench-base || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a stage, sign-off or an own check failed"; fi; \
 	exit $$status
 

@@ -4,7 +4,8 @@ HANDOFF_DIR     ?= build/handoff
 HANDOFF_THREADS ?= 4
 VIEWS_DIR       ?= views
 
-HANDOFF_DB      := $(FLOW_DIR)/7_eco.odb
+FINAL_STAGE     ?= 7_eco
+HANDOFF_DB      := $(FLOW_DIR)/$(FINAL_STAGE).odb
 handoff_base     = $(HANDOFF_DIR)/$(DESIGN_TOP)
 HANDOFF_GDS     := $(handoff_base).gds
 HANDOFF_LEF     := $(handoff_base).lef
@@ -45,7 +46,7 @@ sdc: $(HANDOFF_SDCS)
 pins: $(HANDOFF_PINS)
 
 # The flow's merged layout, with the register file macros left empty
-$(HANDOFF_GDS): $(FLOW_DIR)/7_eco.gds $(HANDOFF_DB)
+$(HANDOFF_GDS): $(FLOW_DIR)/$(FINAL_STAGE).gds $(HANDOFF_DB)
 	@mkdir -p $(@D)
 	@echo "handoff gds"
 	@cp $< $@.part && mv $@.part $@
@@ -64,7 +65,7 @@ $(HANDOFF_NETLIST): $(HANDOFF_DB) flow/handoff_netlist.tcl flow/handoff_check.tc
 
 # The final layout's parasitics from the open extractor, which sign-off
 # reads at every corner too
-$(HANDOFF_SPEF): $(FLOW_DIR)/7_eco.spef $(HANDOFF_DB)
+$(HANDOFF_SPEF): $(FLOW_DIR)/$(FINAL_STAGE).spef $(HANDOFF_DB)
 	@mkdir -p $(@D)
 	@echo "handoff spef"
 	@cp $< $@.part && mv $@.part $@
