@@ -210,8 +210,11 @@ if {$moved == 0} {
   error "metal ECO: no reader of the write term reaches the counters"
 }
 
-# Nets of each bank: the low bit's next state, the count enable (seen and
-# not clearing), its complement and the seen bit as the enable reads it
+# Nets of each bank: the low bit's next state, and the two inputs of the
+# AND2 that keeps the low bit: the seen register's output, which is the
+# complement of seen, and the complement of clear or reset. The low bit
+# holds its value where both are high, so the AND2 makes ~(clear | reset)
+# & ~seen.
 proc fan_in {net depth} {
   set cells {}
   set queue [list [list $net 0]]
@@ -261,36 +264,27 @@ for {set bank 0} {$bank < $eco_banks} {incr bank} {
   if {$enable eq ""} {
     error "metal ECO: bank $bank has no AND2 of its seen bit before [$low getName]"
   }
-  set count_net [[$enable getFirstOutput] getNet]
-  set count_n_net ""
-  foreach iterm [$count_net getITerms] {
-    if {[$iterm isInputSignal] && [is_inverter [$iterm getInst]]} {
-      set count_n_net [[[$iterm getInst] getFirstOutput] getNet]
-      break
-    }
-  }
-  if {$count_n_net eq ""} {
-    error "metal ECO: bank $bank has no inverter of its count enable [$count_net getName]"
-  }
-
-  # The enable's other input is the complement of clear or reset. Where an
-  # inverter of an AO21 makes it, the AO21's B input is the reset.
+  set clear_n_net ""
   foreach iterm [$enable getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne $seen_net} {
-      set driver [net_driver [$iterm getNet]]
-      if {$driver ne "NULL" && [string match *dbITerm* $driver] && [is_inverter [$driver getInst]]} {
-        set clear_driver [net_driver [[[$driver getInst] findITerm A] getNet]]
-        if {$clear_driver ne "NULL" && [string match *dbITerm* $clear_driver]
-            && [regexp {^AO21x} [[[$clear_driver getInst] getMaster] getName]] && $reset_net eq ""} {
-          set reset_net [[[$clear_driver getInst] findITerm B] getNet]
-          puts "reset: [$reset_net getName], the B input of [[$clear_driver getInst] getName]"
-        }
-      }
+      set clear_n_net [$iterm getNet]
     }
   }
-  lappend banks [list $bank $low $low_next $seen_net $count_net $count_n_net]
-  puts [format "bank %d: low bit %s from %s, seen %s, count enable %s and %s" $bank [$low getName] \
-    [$low_next getName] [$seen_net getName] [$count_net getName] [$count_n_net getName]]
+
+  # Where an inverter of an AO21 makes the complement of clear or reset,
+  # the AO21's B input is the reset
+  set driver [net_driver $clear_n_net]
+  if {$driver ne "NULL" && [string match *dbITerm* $driver] && [is_inverter [$driver getInst]]} {
+    set clear_driver [net_driver [[[$driver getInst] findITerm A] getNet]]
+    if {$clear_driver ne "NULL" && [string match *dbITerm* $clear_driver]
+        && [regexp {^AO21x} [[[$clear_driver getInst] getMaster] getName]] && $reset_net eq ""} {
+      set reset_net [[[$clear_driver getInst] findITerm B] getNet]
+      puts "reset: [$reset_net getName], the B input of [[$clear_driver getInst] getName]"
+    }
+  }
+  lappend banks [list $bank $low $low_next $seen_net $clear_n_net]
+  puts [format "bank %d: low bit %s from %s, seen complement %s, clear or reset complement %s" $bank \
+    [$low getName] [$low_next getName] [$seen_net getName] [$clear_n_net getName]]
 }
 if {$reset_net eq ""} {
   error "metal ECO: no bank shows its reset as the B input of an AO21"
@@ -377,8 +371,8 @@ proc assign_slots {distances banks free best_var {chosen {}} {worst 0.0} {total 
 }
 
 # Choose the slots. A group holds two: the first builds a bank's low bit
-# from its NAND2, NOR4, NOR2 and small inverter, the second from its AOI22,
-# NAND4 and OAI22. A slot counts only with all its gates free. Its
+# from its NOR4, NOR2 and small inverter, the second from its AOI22, large
+# inverter, NAND4 and OAI22. A slot counts only with all its gates free. Its
 # distance is the way from the old low bit's gate to the slot and on to the
 # register, since that gate is weak and the register's input is the path
 # that changes.
@@ -427,16 +421,16 @@ set assignment [lindex $best 2]
 puts [format "spare slots: %s, farthest %.1f um from the old gate to the register" $assignment [lindex $best 0]]
 
 # Build each bank's new low bit, low = old low | restart, where restart =
-# seen & ~count & ~reset is the event of an access cycle:
-#   first slot:  restart_n = NAND2(seen, ~count), restart = NOR4(restart_n,
-#                reset, 0, 0), low = INV(NOR2(old low, restart))
-#   second slot: restart_n = AOI22(seen, ~count, 0, 0), low = OAI22(restart_n,
-#                reset, NAND4(old low, 1, 1, 1), 0)
+# seen & (clear | reset) & ~reset is the event of a clearing cycle:
+#   first slot:  restart = NOR4(~seen, ~(clear | reset), reset, 0),
+#                low = INV(NOR2(old low, restart))
+#   second slot: both = AOI22(~seen, 1, ~(clear | reset), 1), low =
+#                OAI22(NAND4(old low, 1, 1, 1), 0, INV(both), reset)
 # The second slot inverts the old low bit with its NAND4, whose input is
 # the smallest load: the old gate is weak, and an INVx4 there read 154 ps.
 set used_spares {}
 foreach entry $banks {
-  lassign $entry bank low low_next seen_net count_net count_n_net
+  lassign $entry bank low low_next seen_n_net clear_n_net
   lassign [split [dict get $assignment $bank] :] chosen slot
   set distance [dict get $distances $bank $chosen:$slot]
   set kinds [expr {$slot eq "first" ? $eco_first_slot : $eco_second_slot}]
@@ -449,18 +443,14 @@ foreach entry $banks {
   foreach object [concat $cells [list $tie_low $tie_high]] {
     $object setDoNotTouch 0
   }
-  set restart_n [new_net eco_count${bank}_restart_n]
   set low_new [new_net eco_count${bank}_low]
   if {$slot eq "first"} {
-    lassign $cells nand wide_nor nor inverter
+    lassign $cells wide_nor nor inverter
     set restart [new_net eco_count${bank}_restart]
     set low_n [new_net eco_count${bank}_low_n]
-    spare_connect $nand A $seen_net
-    spare_connect $nand B $count_n_net
-    spare_connect $nand Y $restart_n
-    spare_connect $wide_nor A $restart_n
-    spare_connect $wide_nor B $reset_net
-    spare_connect $wide_nor C $tie_low
+    spare_connect $wide_nor A $seen_n_net
+    spare_connect $wide_nor B $clear_n_net
+    spare_connect $wide_nor C $reset_net
     spare_connect $wide_nor D $tie_low
     spare_connect $wide_nor Y $restart
     spare_connect $nor A $low_next
@@ -469,22 +459,26 @@ foreach entry $banks {
     spare_connect $inverter A $low_n
     spare_connect $inverter Y $low_new
   } else {
-    lassign $cells and_or inverter or_and
+    lassign $cells and_or inverter wide_nand or_and
+    set both [new_net eco_count${bank}_seen_clear]
+    set both_n [new_net eco_count${bank}_seen_clear_n]
     set old_n [new_net eco_count${bank}_old_n]
-    spare_connect $and_or A1 $seen_net
-    spare_connect $and_or A2 $count_n_net
-    spare_connect $and_or B1 $tie_low
-    spare_connect $and_or B2 $tie_low
-    spare_connect $and_or Y $restart_n
-    spare_connect $inverter A $low_next
-    spare_connect $inverter B $tie_high
-    spare_connect $inverter C $tie_high
-    spare_connect $inverter D $tie_high
-    spare_connect $inverter Y $old_n
-    spare_connect $or_and A1 $restart_n
-    spare_connect $or_and A2 $reset_net
-    spare_connect $or_and B1 $old_n
-    spare_connect $or_and B2 $tie_low
+    spare_connect $and_or A1 $seen_n_net
+    spare_connect $and_or A2 $tie_high
+    spare_connect $and_or B1 $clear_n_net
+    spare_connect $and_or B2 $tie_high
+    spare_connect $and_or Y $both
+    spare_connect $inverter A $both
+    spare_connect $inverter Y $both_n
+    spare_connect $wide_nand A $low_next
+    spare_connect $wide_nand B $tie_high
+    spare_connect $wide_nand C $tie_high
+    spare_connect $wide_nand D $tie_high
+    spare_connect $wide_nand Y $old_n
+    spare_connect $or_and A1 $old_n
+    spare_connect $or_and A2 $tie_low
+    spare_connect $or_and B1 $both_n
+    spare_connect $or_and B2 $reset_net
     spare_connect $or_and Y $low_new
   }
   move_pin [$low findITerm D] $low_new

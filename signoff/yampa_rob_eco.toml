@@ -23,9 +23,10 @@ keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "cl
 reason = "a metal-only change: the base layers, every cell and its place, the ports, pins and their order, the outline and the clock tree are release 1.2's"
 
 # Targets of the change: no cell added, removed, moved or resized, and few
-# nets routed again. The change rewires 36 nets, 15 of them new (the ECO
-# stage's report lists them); the bound leaves room for the router to route
-# as many neighbours again while it mends its own violations.
+# nets routed again. The ECO stage routes 34 nets, 13 of them new, and
+# lists them in its report; sign-off counted 36 rerouted nets on the
+# trial layout. The bound leaves room for the router to route as many
+# neighbours again while it mends its own violations.
 [[goal]]
 figure = "cells_added"
 max = 0

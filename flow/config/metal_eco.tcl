@@ -14,8 +14,8 @@ set eco_banks 4
 
 # Spare gates of the two slots of a group that can build a bank's new
 # low bit, in the order that the ECO stage connects them
-set eco_first_slot {nand2xp5 nor4xp25 nor2xp33 invx1}
-set eco_second_slot {aoi22xp5 nand4xp25 oai22xp5}
+set eco_first_slot {nor4xp25 nor2xp33 invx1}
+set eco_second_slot {aoi22xp5 invx4 nand4xp25 oai22xp5}
 
 # A slot is used only where the way from the old low bit's gate to it and
 # on to the register is this short, in um
