@@ -6,6 +6,7 @@
 # rewires release 1.2's routed layout onto its spare cells.
 
 ECO_DIR       ?= $(BUILD)/eco
+ECO_BASE_DIR  ?= $(BUILD)/flow
 ECO_SRC       := $(ECO_DIR)/src
 ECO_FLOW_DIR  := $(ECO_DIR)/flow
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
@@ -61,7 +62,7 @@ eco-bench-base: $(ECO_SRC)/design.json | $(KIT_STAMP)
 
 # The change on release 1.2's routed layout, by content of its inputs
 eco_inputs = flow/$(ECO_STAGE).tcl flow/config/metal_eco.tcl flow/config/route.tcl flow/common.tcl \
-             $(wildcard $(FLOW_HOOKS)/*.tcl) $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco.spef
+             $(wildcard $(FLOW_HOOKS)/*.tcl) $(ECO_BASE_DIR)/7_eco.odb $(ECO_BASE_DIR)/7_eco.spef
 
 $(ECO_FLOW_DIR)/$(ECO_STAGE).hash: $(eco_inputs) FORCE ; $(content_hash)
 
@@ -69,7 +70,7 @@ $(ECO_DB): $(ECO_FLOW_DIR)/$(ECO_STAGE).hash
 	@mkdir -p $(ECO_FLOW_DIR)/logs $(ECO_FLOW_DIR)/reports
 	@echo "stage $(ECO_STAGE)"
 	@start=$$(date +%s); \
-	FLOW_DIR=$(ECO_FLOW_DIR) ECO_BASE_DB=$(FLOW_DIR)/7_eco.odb ECO_BASE_SPEF=$(FLOW_DIR)/7_eco.spef \
+	FLOW_DIR=$(ECO_FLOW_DIR) ECO_BASE_DB=$(ECO_BASE_DIR)/7_eco.odb ECO_BASE_SPEF=$(ECO_BASE_DIR)/7_eco.spef \
 	  $(PNR) -exit flow/$(ECO_STAGE).tcl > $(ECO_FLOW_DIR)/logs/$(ECO_STAGE).log 2>&1; status=$$?; \
 	echo "stage $(ECO_STAGE) took $$(( $$(date +%s) - start )) s, exit $$status"; \
 	if [ $$status -ne 0 ]; then tail -30 $(ECO_FLOW_DIR)/logs/$(ECO_STAGE).log; exit $$status; fi
@@ -100,18 +101,18 @@ eco_own_check = scripts/own_check.sh $(ECO_OWN) "$(2) $(ECO_STAGE) $(strip $(1))
 
 eco-final: $(ECO_DB) $(ECO_FLOW_DIR)/$(ECO_STAGE).spef $(ECO_FLOW_DIR)/$(ECO_STAGE).gds
 	@rm -f $(ECO_OWN)
-	@cp $(FLOW_DIR)/reports/synthesized_area.txt $(ECO_FLOW_DIR)/reports/
+	@cp $(ECO_BASE_DIR)/reports/synthesized_area.txt $(ECO_FLOW_DIR)/reports/
 	@$(call eco_own_check,REPORT_SDC=$(AGED_SDC) REPORT_CORNER=slow,report_timing)
 	@$(call eco_own_check,REPORT_SDC=$(AGED_SDC) REPORT_CORNER=fast,report_timing)
 	@$(call eco_own_check,,report_utilization)
 	@$(call eco_own_check,,report_vt_share)
-	@$(call eco_own_check,SPARES_USED_ALLOWED=1 SPARE_LIST=$(FLOW_DIR)/reports/4_place_spares.txt,report_spares)
+	@$(call eco_own_check,SPARES_USED_ALLOWED=1 SPARE_LIST=$(ECO_BASE_DIR)/reports/4_place_spares.txt,report_spares)
 	@$(call eco_own_check,REPORT_CORNER=slow,report_clock_tree)
 	@$(call eco_own_check,REPORT_CORNER=fast,report_clock_tree)
 	@$(call eco_own_check,STAGE_DB= STAGE_DEF=$(ECO_FLOW_DIR)/$(ECO_STAGE).def,report_clock_wires)
 	@$(call eco_own_check,REPORT_CORNER=slow,report_transitions)
 	@$(call eco_own_check,REPORT_CORNER=fast,report_transitions)
-	@$(MAKE) --no-print-directory $(ECO_FLOW_DIR)/reports/layout.png
+	@$(MAKE) --no-print-directory $(ECO_FLOW_DIR)/reports/layout.png $(ECO_FLOW_DIR)/reports/floorplan.png
 	@echo "own checks of $(ECO_STAGE):"; cat $(ECO_OWN)
 	@failed=$$(grep -c '^FAIL' $(ECO_OWN)); \
 	if [ $$failed -ne 0 ]; then echo "$$failed own checks of $(ECO_STAGE) failed"; exit 1; fi
@@ -122,8 +123,18 @@ $(ECO_FLOW_DIR)/reports/layout.png: $(ECO_DB) flow/picture.tcl
 	  $(OPENROAD) -exit -no_init flow/picture.tcl > $(ECO_FLOW_DIR)/logs/layout.png.log 2>&1 \
 	  || { tail -20 $(ECO_FLOW_DIR)/logs/layout.png.log; exit 1; }
 
+# Floorplan picture of the ECO layout, with the spares that it uses
+$(ECO_FLOW_DIR)/reports/floorplan.png: $(ECO_DB) flow/floorplan_picture.py
+	@mkdir -p $(ECO_FLOW_DIR)/reports $(ECO_FLOW_DIR)/logs
+	@echo "draw $(ECO_STAGE) floorplan.png"
+	@QT_QPA_PLATFORM=offscreen FLOORPLAN_DEF=$(ECO_FLOW_DIR)/$(ECO_STAGE).def FLOORPLAN_PNG=$@ \
+	  $(KLAYOUT) -z -nc -r flow/floorplan_picture.py > $(ECO_FLOW_DIR)/logs/floorplan.png.log 2>&1 \
+	  || { tail -20 $(ECO_FLOW_DIR)/logs/floorplan.png.log; exit 1; }
+
 # Hand-off views of the ECO layout. The LEF and the pin order must equal
 # release 1.2's, so that the SoC takes 1.3 without touching its floorplan.
+# The hand-off rules take the layout from FLOW_DIR, which is therefore the
+# ECO's folder here; the ECO's own rules name release 1.2's by ECO_BASE_DIR.
 eco-handoff: $(ECO_DB) $(ECO_FLOW_DIR)/$(ECO_STAGE).spef $(ECO_FLOW_DIR)/$(ECO_STAGE).gds
 	@$(MAKE) --no-print-directory handoff FLOW_DIR=$(ECO_FLOW_DIR) FINAL_STAGE=$(ECO_STAGE) \
 	  HANDOFF_DIR=$(ECO_HANDOFF) VIEWS_DIR=$(ECO_VIEWS)
