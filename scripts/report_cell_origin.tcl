@@ -350,6 +350,8 @@ proc classify {inst stage} {
     return {physical fill}
   } elseif {[regexp {^DECAP} $master_name]} {
     return {physical decap}
+  } elseif {[regexp {^spare_[0-9]+_} $cell]} {
+    return [list spares "spare cells with their ties, $stage"]
   }
   if {$stage eq $::base} {
     if {[regexp {^scan_enable_tree_} $cell]} {
@@ -628,7 +630,7 @@ proc say {line} {
 say "Cells of $name by origin, from the stages [join $chain { -> }]"
 say ""
 say [format "%-60s %8s %8s %11s" class cells share "area (um2)"]
-set order {synthesis scan ports ties placement design setup clock hold unclassified physical}
+set order {synthesis scan ports ties spares placement design setup clock hold unclassified physical}
 foreach family $order {
   set rows {}
   dict for {class family_of} $families {
