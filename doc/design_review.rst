@@ -202,3 +202,70 @@ handles.
        register has no clock gate.
      - the bench's fill check, which compares every bit of ``fill_out`` with
        ``fill_in`` of the cycle before, in every run
+
+Spare cells and the metal-only change
+-------------------------------------
+
+The plan for releases 1.2 and 1.3, the spare cells in the base layers and
+the first functional change by metal alone, was reviewed the same way
+before that work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The first change made ``CONFLICT[b]`` saturate at 0xFFFF_FFFF. The
+       bench may not reach inside the block, has its twelve runs already,
+       and 2^32 conflict cycles are far past its run time, so saturation went
+       untested at the top and every mutant of the new detect survived.
+     - high
+     - The change is now that any access returns the count and restarts the
+       counter from that cycle's event, which the top-level bench can check
+       exactly.
+     - the release 1.3 bench in the ``apb`` runs: exact interval counts on
+       every bank, a read and a write racing a count, back-to-back reads;
+       it fails on release 1.2's RTL; the release 1.3 sign-off's bench,
+       coverage and mutants
+   * - S2
+     - An allowance for each spare's tied inputs and open output matches no
+       finding, since the structure check reports neither, and an allowance
+       that matches nothing fails.
+     - medium
+     - No allowance names a spare. The plan keeps the spare list and its
+       reason.
+     - the structure check of the release 1.2 and 1.3 sign-off runs
+   * - S3
+     - A spare flip-flop with a tied clock stops the scan stitching; added
+       after stitching it fails the register count of the floorplan check,
+       and held, it stops the tree builder.
+     - medium
+     - The spare mix has no flip-flop. A change that needs a register takes
+       new base layers.
+     - ``make place`` in CI, and the scan shift check of release 1.2
+   * - S4
+     - Release 1.1 closes with +5.4 ps of hold at the fast aged corner and a
+       95.7 ps data transition. A metal change cannot resize, and routing it
+       moves nearby wires, so a new hold or slew miss needs a spare buffer
+       at that end, which a 20 um grid seldom has.
+     - high
+     - Release 1.2 closes with at least +8 ps of hold and at most 93 ps of
+       data transition. The ECO routes only the nets it touches, and its
+       sign-off bounds the nets routed again.
+     - the hold and transition figures of release 1.2 and 1.3 in their run
+       record, and the ``nets_rerouted`` goal
+   * - S5
+     - A uniform 20 um grid leaves two or three groups within 15 um of the
+       128 counter flops, which sit in an 11 x 16 um patch at the north of
+       the logic band, against the 40 gates that the saturating change
+       needed.
+     - high
+     - The change takes a few gates a counter, and the grid is four times
+       denser over ``u_csr``'s counters than over the west band.
+     - the ECO stage's report of each spare used and its distance to the
+       cells it joins

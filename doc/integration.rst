@@ -70,13 +70,13 @@ clock          period   notes
 
 The block's own tree takes ``clk`` from its pin to 10,541 flops and the 18
 macro clock pins. The Liberty models carry its latency as clock tree arcs at
-library delay (run 15):
+library delay (run 16, release 1.2; release 1.3 is the same):
 
 ===========  =====================  ===================
 corner       ``clk`` (ps)           ``pclk`` (ps)
 ===========  =====================  ===================
-slow         208 to 258             45 to 52
-fast         127 to 157             28 to 32
+slow         216 to 256             45 to 52
+fast         128 to 155             27 to 30
 ===========  =====================  ===================
 
 At the fast corner the largest ``clk`` figure is at a macro clock pin. The
@@ -88,8 +88,8 @@ then hold as stated.
 ``rst_n`` and ``presetn`` are active low and may assert asynchronously. Each
 is synchronized inside the block by two registers. The block bounds each
 reset's path from its pin to its synchronizer at one period of its own clock
-(1111 ps and 10 ns), and uses 73 ps of ``rst_n``'s bound and 57 ps of
-``presetn``'s at the slow aged corner (run 15). The models give the two
+(1111 ps and 10 ns), and uses 69 ps of ``rst_n``'s bound and 56 ps of
+``presetn``'s at the slow aged corner (run 16). The models give the two
 pins their capacitance and no timing arc, so you time them as asynchronous
 inputs in your own reset tree. Hold ``rst_n`` low for at least four
 ``clk`` cycles. Either reset may come alone, in mid-traffic, and the interface
@@ -155,6 +155,24 @@ slow the block's internal paths, which the timing models could not show.
 Every other output is driven by its register or last gate, sized for the
 5 fF load.
 
+Hold inside the block
+---------------------
+
+The block meets hold inside it with +9.1 ps at the fast aged corner
+(``func_aged`` at FF, run 16), the smallest slack of any of its paths in any
+mode. It closes with that margin, above the +5.4 ps of release 1.1, so that
+a later metal-only change and the SoC's own timing still leave it positive.
+When you time the twelve instances flat, from the SoC's clock pin of each
+instance through the block's own tree, hold inside a block can read a few
+ps lower than the block alone, since the clock then reaches each
+instance's pin through the SoC's tree and not from the block's own
+constraints. To see
+it, run flat timing at the fast aged corner with the block's routed netlist
+(``make netlist``) for every instance and each instance's SPEF (``make
+spef``, read with ``read_spef -path`` for each instance), and report hold on
+the paths that start and end inside the instances. The Liberty models cannot
+show it, since they carry hold only at the ports.
+
 Supply
 ------
 
@@ -167,7 +185,7 @@ its rail under it along the pad's whole height. Each pad covers two straps
 of its rail, and the analysis feeds them at a point every 2 um over the pad
 (432 points). Your grid and bumps must give at least that feed, or the
 block's drop figures (VDD 2.17 %, VSS 2.07 % of the 3 % limit at the
-fast corner in run 15) no longer hold. The SoC grid's own drop to the block's
+fast corner in run 16) no longer hold. The SoC grid's own drop to the block's
 pins comes on top.
 
 Hand-off views
@@ -214,8 +232,9 @@ in all four models, so you apply your own derates to them as to any cell.
 ``make check-models`` times the block at each model's corner and mode and
 compares it with the model, port group by port group, within 3 ps. The
 tolerance covers the ideal input ramp that a model assumes where the block
-is timed through a ``BUFx4_ASAP7_75t_L`` on each input. In run 15 every port
-group of every model agreed with the block within 0.84 ps. A model cannot
+is timed through a ``BUFx4_ASAP7_75t_L`` on each input. In run 16 every port
+group of every model of releases 1.2 and 1.3 agreed with the block within
+0.91 ps. A model cannot
 tie an input's setup to the load on another pin, so no output net of the
 block has a reader inside besides the buffer to its pin.
 
@@ -223,6 +242,32 @@ The SDC files are each mode's constraints read on the routed block and
 written out again, so they need none of the project's constraint scripts.
 Times are in ps and loads in fF. Each port delay names the register that it
 counts from.
+
+Release 1.3
+-----------
+
+Release 1.3 changes one register, and you take it as a metal-only change of
+release 1.2: the base layers, every cell and its place, the outline, the
+pins and their order, and the clock tree are release 1.2's, and only the
+signal wires and vias of the 36 nets that the change routes again differ. Its LEF (``views/yampa_rob.lef``) and
+pin order (``views/yampa_rob_pins.csv``) equal release 1.2's byte for byte,
+so your floorplan and routing to the block stay as they are. Its four
+Liberty models are its own, in ``views/eco/``, and ``make eco-handoff``
+builds every view of it into ``build/eco/handoff``: take the GDS, netlist,
+SPEF and models from there.
+
+For software, an access to ``CONFLICT[b]`` now restarts the counter. A
+read returns the count as it stood before the cycle in which the access
+reaches the core domain, and the counter then holds only that cycle's
+event, so reading the counters at intervals gives exactly the extra cycles
+since the previous access, with none lost. A write restarts the counter in
+the same way, ignores ``apb_pwdata``, and its count is lost, since
+``apb_prdata`` is undefined for a write. Software that wrote ``CONFLICT[b]``
+to clear it before a measurement still works; a read now serves as well.
+In release 1.2 only a write cleared the counter, and an event in the
+clearing cycle was lost. The release 1.3 interface page is release 1.2's
+with ``eco/1-interface.patch`` applied (``make eco-source`` writes it to
+``build/eco/src/doc/interface.rst``).
 
 Scan and test
 -------------

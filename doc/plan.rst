@@ -544,16 +544,17 @@ restarts the counter from the same cycle's event. In the gate netlist of
 release 1.2 this is, for each bank, the write term of the clear decode and
 the low bit's load on a clear:
 
-- The write bit enters the clear decode through one OR2 of the strobe's
-  complement and the write bit, whose readers reach both the counters and
-  ``STATUS``. The readers that reach only the counters move to the strobe's
+- The write bit enters the clear decode through one OR2 of the
+  complements of the strobe and the write bit, whose readers reach both the
+  counters and ``STATUS``. The readers that reach only the counters move to the strobe's
   complement, which drops the write term for them and needs no gate.
-- The low bit's new next state is ``old | (seen & ~count & ~reset)``, where
-  ``old`` is the old next state, ``seen`` the bank's event register and
-  ``count`` the counter's count enable, so the term is 1 only in a clearing
-  cycle with an event. One spare slot builds it: the NAND2, NOR4, NOR2 and
-  INVx1 of a group, or its AOI22, NAND4 and OAI22, so one group serves two
-  banks.
+- The low bit's new next state is ``old | (seen & clear & ~reset)``, where
+  ``old`` is the old next state and ``seen`` the bank's event register, so
+  the term is 1 only in a clearing cycle with an event. The netlist gives
+  ``seen`` and ``clear | reset`` only as complements, at the inputs of the
+  AND2 that keeps the low bit, so one spare slot builds the term and the OR
+  from them: the NOR4, NOR2 and INVx1 of a group, or its AOI22, INVx4,
+  NAND4 and OAI22, so one group serves two banks.
 
 The ECO stage assigns the four banks to slots of the four ``csr`` groups so
 that the longest way from the old low-bit gate through the slot to the

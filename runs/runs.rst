@@ -152,3 +152,12 @@ sign-off. Each run has its record beside this table.
      - 0 router violations, DRC and LVS pass
      - 82,019 / 96,922
      - SIGNOFF PASS, 29 checks, and every own check; outputs read inside are buffered, the models agree within 0.84 ps
+   * - 16
+     - releases 1.2 and 1.3: ``make signoff`` from a clean checkout, ``--record``
+     - +106.5 (sign-off, 1.2); +106.6 (1.3)
+     - 0
+     - 9.1
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 82,019 / 97,569
+     - SIGNOFF PASS for both configurations, and every own check; 494 spare cells; the ECO adds, removes, moves and resizes no cell

@@ -2,16 +2,32 @@ name,figure,value
 yampa_rob,bench_cycles,3219
 yampa_rob,bench_dispatch_ops_per_cycle,4
 yampa_rob,bench_retire_ops_per_cycle,4
-yampa_rob,cell_area_um2,12706.2
+yampa_rob,cell_area_um2,12900.7
 yampa_rob,core_area_um2,25602.5
 yampa_rob,die_area_um2,26308.4
 yampa_rob,excepted_endpoints,15404
 yampa_rob,exceptions,11
-yampa_rob,hold_slack_ns,0.00544
+yampa_rob,hold_slack_ns,0.009074
 yampa_rob,max_delays_ns,11.111
 yampa_rob,period_ns,1.111
-yampa_rob,power_mw,110.302
-yampa_rob,setup_slack_ns,0.075948
+yampa_rob,power_mw,110.919
+yampa_rob,setup_slack_ns,0.106513
 yampa_rob,synth_cells,82019
 yampa_rob,timed_endpoints,91100
-yampa_rob,wire_length_um,952221
+yampa_rob,wire_length_um,964758
+yampa_rob-eco,bench_cycles,3223
+yampa_rob-eco,bench_dispatch_ops_per_cycle,4
+yampa_rob-eco,bench_retire_ops_per_cycle,4
+yampa_rob-eco,cell_area_um2,12900.7
+yampa_rob-eco,core_area_um2,25602.5
+yampa_rob-eco,die_area_um2,26308.4
+yampa_rob-eco,excepted_endpoints,15404
+yampa_rob-eco,exceptions,11
+yampa_rob-eco,hold_slack_ns,0.009074
+yampa_rob-eco,max_delays_ns,11.111
+yampa_rob-eco,period_ns,1.111
+yampa_rob-eco,power_mw,110.953
+yampa_rob-eco,setup_slack_ns,0.106589
+yampa_rob-eco,synth_cells,82224
+yampa_rob-eco,timed_endpoints,91100
+yampa_rob-eco,wire_length_um,964880

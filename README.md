@@ -10,18 +10,22 @@ fill bus through one register stage. The block is hardened flat on ASAP7 at
 900 MHz (SS, 0.63 V, 100 C) as `yampa_rob`, with nine 64 x 64 1R1W register
 file macros, and is placed twelve times in the SoC.
 
-![Floorplan of run 15: the placed cells coloured by the unit they belong to (a cell without a unit in its name takes the unit of most of its neighbours in the netlist), the destination macro at the top of the west band, the operand and retirement macro columns with the logic band between them, and the east band with the fill channel and its fence](doc/floorplan.png)
+![Floorplan of release 1.2 (run 16): the placed cells coloured by the unit they belong to (a cell without a unit in its name takes the unit of most of its neighbours in the netlist), the 38 spare cell groups in magenta, the destination macro at the top of the west band, the operand and retirement macro columns with the logic band between them, and the east band with the fill channel and its fence](doc/floorplan.png)
 
-The routed layout of run 15, with the supply wires left out, is in
-`doc/layout.png`.
+The routed layout of release 1.2, with the supply wires left out, is in
+`doc/layout.png`, and release 1.3's floorplan, with the spare cells that its
+change uses in yellow, in `doc/floorplan_1.3.png`.
 
-**Sign-off state.** The block is signed off. Release 1.1 is commit
-c8149e7, and `make signoff` from a clean checkout of it ended with SIGNOFF
-PASS in run 15 (`runs/15-release-1.1-output-buffers.rst`): 29 checks
-passed, and the rest do not apply. Every own check passed too, so `make
-signoff` ended with status 0, and `signoff/pending` is empty. The layout
-holds 96,922 placed cells, under the ceiling of 98,000. Release 1.0 (commit
-ab2aa15, run 12) stays buildable from its commit.
+**Sign-off state.** Releases 1.2 and 1.3 are signed off, both from commit
+2e3bea0. In run 16 (`runs/16-release-1.2-and-1.3.rst`), `make signoff`
+from a clean checkout of that commit ended with SIGNOFF PASS for release
+1.2 (`signoff/yampa_rob.toml`, 29 checks passed) and for the release 1.3
+ECO (`signoff/yampa_rob_eco.toml`, 30 checks passed, `frozen`
+among them with no cell added, removed, moved or resized). Every own check
+passed on both layouts, so `make signoff` ended with status 0, and
+`signoff/pending` is empty. Release 1.2 holds 97,569 placed cells, spares
+included, under the ceiling of 98,000. Releases 1.0 (commit ab2aa15) and
+1.1 (commit c8149e7) stay buildable from their commits.
 
 RTL freeze
 ----------
@@ -29,119 +33,183 @@ RTL freeze
 The RTL was frozen at commit 35b362f. Later RTL changes need a reason from a
 report, a review or a failing test; the one since, in commit a862777,
 registers every fill bus bit every cycle after review finding R17 showed stale
-data. Release 1.1 changes no RTL and no synthesis setting: every change is in
-the layout flow. The outline follows from 47% on the synthesized scan netlist
-at 1.4 to 1, and the floorplan script now takes this core from its settings:
+data. Releases 1.1 and 1.2 change no RTL and no synthesis setting, and
+release 1.3's RTL change is a patch in `eco/` that make applies to a copy.
+The outline follows from 47% on the synthesized scan netlist at 1.4 to 1:
 
 | item | width (um) | height (um) | area (um2) |
 | --- | --- | --- | --- |
 | die | 191.8 | 137.2 | 26,308 |
 | core | 189.6 | 135.0 | 25,602 |
 
+Release 1.3
+-----------
+
+Release 1.3 is the first functional change after release, made on release
+1.2's base layers by metal alone: any access to `CONFLICT[b]`, read or
+write, returns the count and restarts the counter from that cycle's event,
+so that a counter read at intervals loses no event. Release 1.2's sources
+and flow stay as they are. The change is a patch set in `eco/`
+(specification, model, bench, RTL of `u_csr`), which `make eco-source`
+applies to a copy in `build/eco/src`, and the stage `8_metal_eco`
+(`flow/8_metal_eco.tcl`) on release 1.2's routed database:
+
+- it drops the write term from the counters' clear decode by moving three
+  readers of one OR2 to the strobe's complement, which needs no gate;
+- it builds each bank's new low bit in a slot of a spare group of `u_csr`'s
+  corner: three banks take a NOR4, a NOR2 and an INVx1, one takes an AOI22,
+  an INVx4, a NAND4 and an OAI22 (13 spares; the longest way from an old
+  low-bit gate through its slot to the register is 16.4 um);
+- it routes the 34 touched nets alone with every other wire held, adding
+  121 um of wire, and streams the GDS.
+
+The LEF and the pin order equal release 1.2's byte for byte (`make
+check-views-same`; `make check-views-same-fails` sees it fail on two
+swapped pins), and the four timing
+models are rebuilt from the ECO layout into `views/eco/`. The patched bench
+checks exact interval counts on every bank, a read and a write racing a
+count and back-to-back reads inside its two `apb` runs; both runs fail on
+release 1.2's RTL (`make eco-bench-base`).
+
+| figure (sign-off, run 16) | release 1.2 | release 1.3 |
+| --- | --- | --- |
+| setup, `func_aged` at SS | +106.5 ps | +106.6 ps |
+| hold, `func_aged` at FF | +9.1 ps | +9.1 ps |
+| highest data transition | 92.4 ps | 92.4 ps |
+| power on the bench workload | 110.9 mW | 111.0 mW |
+| signal wire | 964,758 um | 964,880 um |
+| cells added, removed, moved, resized | - | 0, 0, 0, 0 |
+| nets routed again | - | 36 (goal at most 72) |
+
+Release 1.2
+-----------
+
+Release 1.2 keeps release 1.1's RTL, synthesized netlist, limits, outline,
+macros and macro places and its 4 result cache lines, and adds two things
+for later metal-only changes (the plan's sections on spare cells and on
+margin):
+
+- 38 spare groups of eleven gates with a tie-high and a tie-low cell each
+  (494 cells), fixed and held from before global placement, on a grid that
+  is four times denser over `u_csr`'s counters than over the west band; an
+  own check lists them and fails on any spare that a stage moved, resized
+  or used (`make check-spares-fails` shows it failing);
+- more margin: hold is padded to 9 ps under each sign-off mode's
+  constraints, only at the ends under it, and the drivers of data nets over
+  92 ps are sized up in place, which adds no cell.
+
+Figures come from sign-off run 16 and the own checks of the same run, against
+release 1.1's run 15. Timing figures that pass through the macros rest on
+their typical-only Liberty view and are estimates.
+
+| target | requirement | release 1.2 (run 16) | release 1.1 (run 15) | met |
+| --- | --- | --- | --- | --- |
+| core clock, function | 900 MHz (1111 ps), slow aged corner | +106.5 ps setup slack in `func_aged` at SS | +75.9 ps | yes |
+| hold | fast corner, fresh and aged; plan: at least +8 ps | +9.1 ps | +5.4 ps | yes |
+| scan shift | 100 MHz | met in `shift` and `shift_aged` | met | yes |
+| uncertainty, port budgets, drivers, loads | as the limits give | sign-off's sdc check passes | passes | yes |
+| clock skew / insertion | 80 ps / 350 ps | 39.5 ps / 256 ps at the slow corner (own report) | 50.8 / 258 ps | yes |
+| transition, data / clock | 100 ps / 60 ps; plan: data at most 93 ps | highest data pin 92.4 ps (sign-off), clock 50.1 ps (own report) | 95.7 ps | yes |
+| clock trunk layers | M5 and M6 above the last buffer level | no trunk wire off them; 2,150 pin access pieces (47.5 um) | none off them | yes |
+| static IR drop | 3 % per rail | VDD 2.17 %, VSS 2.07 % | VDD 2.17 %, VSS 2.07 % | yes |
+| routing layers, DRC, LVS | M1 to M7 signals; no class beyond a stock block's | pass | pass | yes |
+| SLVT share | at most 25 % | 5.4 % | 5.3 % | yes |
+| placed cells | at most 98,000 (own check) | 97,569 with 494 spare cells | 96,922 | yes |
+| standard cell area | no limit | 12,900.7 um2 | 12,706.2 um2 | - |
+| power | no limit | 110.9 mW, 72.8 mW of it in the macros | 110.3 mW, 72.8 mW | - |
+| throughput | 4 dispatched, 4 retired a cycle | 4.0 and 4.0 (bench workload) | same | yes |
+| bench, coverage, mutants | pass, 90 % lines and branches | pass; 99.7 % lines, 99.2 % branches; 93 % and 90 % of mutants | same | yes |
+| gate simulation, equivalence, crossings | pass | pass | pass | yes |
+| scan shift, four-state reset check | every chain; no unknown control output | 16 chains, 10,541 registers; pass | pass | yes |
+| hand-off views | rebuilt equal, models true to the block | rebuilt check passes; every port group within 0.91 ps | within 0.84 ps | yes |
+
+The placed cells by class, from the flow's cell origin report on run 16's
+layout: 80,122 of synthesis (69,564 logic cells, 10,541 registers, 16 clock
+gates and a tie cell; its 1,881 buffers are taken out), 494 spare cells
+with their ties, 11,899 repair buffers in placement and 310 after it, 2,571
+hold cells, 672 clock tree cells, 813 port buffers, 601 scan cells and 87
+macro tie cells.
+
 Release 1.1
 -----------
 
-Release 1.1 is commit c8149e7. It keeps the RTL, the synthesized netlist, the
-limits, the outline, the macros and their places of release 1.0, and brings
+Release 1.1 is commit c8149e7 (run 15, `runs/15-release-1.1-output-buffers.rst`).
+It kept release 1.0's RTL, netlist, limits, outline and macros, and brought
 the placed count from 123,093 to 96,922 by changes to the layout flow, each
-from a cause that run 13 (`runs/13-repair-by-cause.rst`) records:
-
-- the placer's own repair passes are not kept; they had rebuffered every net
-  at a rough placement and left 31,311 buffers;
-- every RVT cell takes its LVT twin, and the 1,880 buffers of synthesis are
-  taken out before placement;
-- the scan flops, which repair may not use, and the other drivers are sized
-  for their loads before any net is buffered, and repair adds no buffer
-  below `BUFx6f`;
-- setup is repaired by sizing first and then on the failing paths alone,
-  slews on the routes only where the extracted wires show them, and hold
-  on the global routes and in the ECO, no longer right after the tree;
-- each input keeps a `BUFx4` at its pin, and so does each output that the
-  block also reads inside (105 of them); the other outputs have no port
-  buffer, and each scan output has a buffer on a net of its own name;
-- the ECO gives each group of far macro clock buffers a repeater of its own
-  and legalizes its cells with their neighbours free, and trunks that
-  detailed routing took off M5 and M6 are routed alone again.
-
-An earlier commit of release 1.1, 221b585, passed sign-off in run 14
-(`runs/14-release-1.1-signoff.rst`), but its slow timing models read the
-setup of `apb_penable` 18.5 to 19.4 ps above the block: `apb_pready`'s
-register drove the port and a gate on `apb_penable`'s path, and the model
-times that path at a larger load on the port than the block's 5 fF. The
-buffers on outputs that the block reads came from that (run 15).
-
-Figures come from sign-off run 15 (`runs/15-release-1.1-output-buffers.rst`)
-on commit c8149e7 and the project's own checks in the same run, against
-release 1.0's run 12. Timing figures that pass through the macros rest on their
-typical-only Liberty view and are estimates.
-
-| target | requirement | release 1.1 (run 15) | release 1.0 (run 12) | met |
-| --- | --- | --- | --- | --- |
-| core clock, function | 900 MHz (1111 ps), slow aged corner | +75.9 ps setup slack in `func_aged` at SS | +70.4 ps | yes |
-| hold | fast corner, fresh and aged | +5.4 ps | +6.5 ps | yes |
-| scan shift | 100 MHz | met in `shift` and `shift_aged` | met | yes |
-| uncertainty, port budgets, drivers, loads | as the limits give | sign-off's sdc check passes | passes | yes |
-| clock skew / insertion | 80 ps / 350 ps | 50.8 ps / 258 ps at the slow corner (own report) | 60.0 / 300 ps | yes |
-| transition, data / clock | 100 ps / 60 ps | highest data pin 95.7 ps (sign-off), clock 47.5 ps (own report) | 91.9 ps | yes |
-| clock trunk layers | M5 and M6 above the last buffer level | no trunk wire off them; 2,181 pin access pieces (50.3 um) | none off them | yes |
-| static IR drop | 3 % per rail | VDD 2.17 %, VSS 2.07 % | VDD 2.17 %, VSS 2.04 % | yes |
-| routing layers, DRC, LVS | M1 to M7 signals; no class beyond a stock block's | pass | pass | yes |
-| SLVT share | at most 25 % | 5.3 % | 4.8 % | yes |
-| outline | 1.4 to 1 at 47 %, die at most 26,310 um2 | 191.8 x 137.2 um (26,308 um2), 46.9 % on the synthesized netlist | same | yes |
-| placed cells | at most 98,000 (own check) | 96,922 (82,019 synthesized) | 123,093 | yes |
-| standard cell area | no limit | 12,706.2 um2 | 13,651.1 um2 | - |
-| power | no limit | 110.3 mW, 72.8 mW of it in the macros on the bench workload | 108.4 mW, 72 mW in the macros | - |
-| throughput | 4 dispatched, 4 retired a cycle | 4.0 and 4.0 (bench workload) | same | yes |
-| bench, coverage, mutants | pass, 90 % lines and branches | pass; 99.7 % lines, 99.2 % branches; 93 % of the general and 90 % of the control mutants caught | pass; 99.7 %, 99.2 %; 93 % and 90 % | yes |
-| gate simulation, equivalence, crossings | pass | pass | pass | yes |
-| scan shift, four-state reset check | every chain; no unknown control output | 16 chains, 10,541 registers; pass | pass | yes |
-| hand-off views | rebuilt equal, models true to the block | rebuilt check passes; every port group of the four models within 0.84 ps | every group within 2.2 ps | yes |
+from a cause that run 13 (`runs/13-repair-by-cause.rst`) records: the
+placer's own repair passes are not kept, every RVT cell takes its LVT twin,
+synthesis's buffers are taken out, drivers are sized before any net is
+buffered, setup and slew are repaired where the routes show them, hold on
+the global routes and in the ECO, every input and every output that the
+block reads inside keeps a buffer at its pin, and far macro clock buffers
+get repeaters of their own.
 
 Release 1.0
 -----------
 
-Release 1.0 is commit ab2aa15. What is signed off: the RTL, the routed layout
-built from it by `make final`, and the hand-off views that `make handoff`
-builds from that layout, in every check of sign-off run 12. What stays open
-is one row of `signoff/pending`, the placed cell count (123,093 in run 12,
-122,510 at best in run 11), whose cause is classified in
+Release 1.0 is commit ab2aa15 (run 12). Its RTL, routed layout and hand-off
+views passed every check of sign-off; the placed cell count, 123,093, stayed
+open in `signoff/pending`, and its cause is classified in
 `runs/11-cell-origin-and-correlation.rst`.
 
-The hand-off views are built by `make handoff` into `build/handoff`: the GDS,
-the LEF abstract, four Liberty timing models (`func` and `func_aged` at the
-slow and fast corners), the routed scan-stitched netlist, the SPEF, each
-mode's constraints and the pin order. The LEF, the models and the pin order
-are also kept in `views/`, and sign-off's `rebuilt` check proves them equal
-to a fresh build. `make check-models` compares each model with the block's
-own timing. The integration notes (`doc/integration.rst`) describe every
-view, the pin order, the clock latency, the port budgets, the supply feed,
-the neighbours' obligations, scan, and the figures that are estimates.
+Hand-off views
+--------------
 
-Release 1.0's figures stand beside release 1.1's in the table above. Its
-flow's own timing read the parasitics that sign-off extracts: +70.6 ps
-against sign-off's +70.4 ps, where release 1.1 reads +76.1 ps in the flow and
-+75.9 ps at sign-off.
+`make handoff` builds the GDS, the LEF abstract, four Liberty timing models
+(`func` and `func_aged` at the slow and fast corners), the routed
+scan-stitched netlist, the SPEF, each mode's constraints and the pin order
+into `build/handoff`, and `make eco-handoff` builds release 1.3's into
+`build/eco/handoff`. The LEF, the models and the pin order are kept in
+`views/` (release 1.3's models in `views/eco/`), and sign-off's `rebuilt`
+check proves them equal to a fresh build. `make check-models` compares each
+model with the block's own timing. The integration notes
+(`doc/integration.rst`) describe every view, the pin order, the clock
+latency, the port budgets, hold inside the block, the supply feed, the
+neighbours' obligations, release 1.3's change, scan, and the figures that
+are estimates.
 
 Known weaknesses
 ----------------
 
-- The placed count, 96,922, is twice the first plan's 49,000 and 1,078
-  under the ceiling. The 8-read 4-write ARF, the write queues, the operand
-  path, the entry status and the alias table make 82,019 synthesized cells,
-  and the layout adds 11,711 repair buffers in placement for the 100 ps
-  transition limit and 2,473 hold cells, 872 of them on paths from inputs
-  whose minimum delay is 0 (run 15). The plan derives the size unit by
+- The placed count, 97,569, is twice the first plan's 49,000 and 431
+  under the ceiling, so a next base has little room for more spares or
+  margin. The 8-read 4-write ARF, the write queues, the operand path, the
+  entry status and the alias table make 82,019 synthesized cells, and the
+  layout adds 11,899 repair buffers in placement for the 100 ps transition
+  limit and 2,571 hold cells (run 16). The plan derives the size unit by
   unit.
-- The layout's margins are thin in places: the highest data transition is
-  95.7 ps against 100 ps, and hold +5.4 ps (run 15). In run 13's trials,
+- The spare grid is coarse outside `u_csr`'s corner: 23 by 22.5 um in the
+  west band, and 2 groups in the whole east band. A change in the fill
+  channel or the east band's writeback registers would find its spares
+  20 um or more away. Release 1.3 used 13 spares in three of the four
+  groups over the counters; one group and two second slots there are still
+  free for a next change.
+- Two data drivers stay just over the 92 ps sizing target at their largest
+  size (highest data transition 92.4 ps, run 16). In run 13's trials,
   densities of 0.72 to 0.85 each left one small failure (a trunk jog, a
   macro clock slew, an ECO buffer chain in a full region) that a flow step
-  now mends; another netlist may find a new one.
+  now mends; another netlist may find a new one. A trial of release 1.2
+  with a 10 % transition margin in routing strung four buffers on one net
+  in the logic band and lost 122 ps of setup there, so that margin stays
+  5 %.
+- The release 1.3 ECO stage finds its points by the structure of release
+  1.2's netlist (an OR2 that carries the write bit, an AND2 of the seen
+  register, an AO21 whose B input is the reset) and stops if it does not
+  find them; another base netlist may need other rules. Sign-off's
+  equivalence check, not the stage, proves the result. Its first trial
+  took the seen register's output for seen rather than its complement and
+  failed equivalence on the four low bits.
+- The release 1.3 bench cannot tell, at the ports, a counter that returns
+  the access cycle's event and restarts at 0 from a correct one whose
+  accesses reach the core one cycle later. It also fixed the phase of
+  `pclk`, which the locked release 1.0 bench reads before the seed sets
+  it, so every run of that bench has the same clock phase.
+- The equivalence tool of `make eco-equiv` was stopped after 11 minutes of
+  search on release 1.3's layout without a result; sign-off's own
+  equivalence check proved it.
 - Output nets are kept free of readers inside by a rule of the placement
-  script. Since commit e336195, after run 15, `make check-models` also fails
-  on any output whose net has a reader inside. It passes on the working
-  tree's layout, equal to run 15's, and failed on run 14's (7 outputs),
-  but run 15's own checks ran without it.
+  script, and `make check-models` fails on any output whose net has a
+  reader inside.
 - Every RVT cell of synthesis takes its LVT twin before placement; power
   on the workload rose from 108.4 to 110.3 mW while the cell area fell
   7 %, and the split of that rise was not measured.
@@ -156,7 +224,7 @@ Known weaknesses
   300 ps of slew at sign-off only (run 11); the own transition check cannot
   see such a net.
 - Sign-off's DRC runs the kit's deck on 56 of the die's 280 windows; the
-  other windows were not checked in runs 12, 14 and 15.
+  other windows were not checked in runs 12, 14, 15 and 16.
 - The router's port timing reads 18 to 40 ps pessimistic against
   sign-off's, so the ECO repairs some port paths that need nothing.
 - Four mutants survive as equivalent under the specification: two reset
@@ -181,7 +249,11 @@ cache size at the block's ports, sizes its reference model from it, and
 fails if the measurement differs from `CACHE_ENTRIES`. You find one log per
 run in `build/bench-cache/CACHE_ENTRIES/`, and the command exits non-zero if
 any run fails. On the RTL of release 1.0 every run passed at 4, 8 and 16
-lines.
+lines; this was not repeated for releases 1.1 to 1.3.
+
+Release 1.3's bench is the patched copy in `build/eco/src/tb`, with the
+same twelve runs; `make eco-bench` runs it on the patched RTL and `make
+eco-bench-base` on release 1.2's RTL, where its two `apb` runs must fail.
 
 Using the repository
 --------------------
@@ -198,7 +270,14 @@ Using the repository
 | `make views-update` | copies the built LEF, Liberty models and pin order into `views/` |
 | `make check-models` | each Liberty model against the block's own timing at its corner and mode |
 | `make check-transitions-fails` | weakens the final layout's most loaded data buffer and requires the transition check to fail |
-| `make signoff` | every stage from the sources, the hand-off views, the sign-off run and the project's own checks |
+| `make check-spares-fails` | resizes one spare of the final layout and requires the spare check to fail |
+| `make eco-source`, `make eco-bench` | release 1.3: the sources with `eco/` applied, and the lock, design and bench checks on them |
+| `make eco-bench-base` | release 1.3's bench on release 1.2's RTL, which must fail |
+| `make eco-final` | release 1.3: the metal-only ECO on the final layout, its GDS, own checks and pictures |
+| `make eco-handoff`, `make eco-views-update` | release 1.3's hand-off views, and its timing models into `views/eco/` |
+| `make eco-checks`, `make check-views-same-fails` | release 1.3's scan shift, four-state and model checks and the view check; the view check on a swapped pin |
+| `make eco-signoff` | sign-off of release 1.3 (`signoff/yampa_rob_eco.toml`) |
+| `make signoff` | every stage from the sources, the hand-off views, the sign-off run and the project's own checks, for release 1.2 and then for release 1.3 |
 | `make scan-shift`, `make xcheck` | the scan shift and four-state simulations on the final netlist |
 | `make bench-cache CACHE_ENTRIES=n` | the bench's runs on the block built with n result cache lines |
 | `make synth-units` | each RTL unit synthesized alone, with a table in `build/units` |
