@@ -273,9 +273,11 @@ nets routed again                            -              -              36 (g
 What was not checked
 --------------------
 
-The equivalence tool of ``make eco-equiv`` ran 9 and 11 minutes on two trial
-ECO layouts without a result and was stopped; sign-off's own equivalence
-check proved the release layout. The bench was not run at 8 and 16 result
+``make eco-equiv`` proved the release 1.3 netlist equal to the patched RTL
+in 15 s (``EQUIVALENT: build/eco/flow/8_metal_eco.v``, on the working
+tree's ECO layout, whose DEF and netlist equal the clone's); on the two
+trial layouts that took seen with the wrong polarity it had searched 9
+and 11 minutes without a result and was stopped. The bench was not run at 8 and 16 result
 cache lines for releases 1.2 and 1.3. Sign-off's DRC judged 56 of the die's
 280 windows in both configurations.
 

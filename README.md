@@ -204,9 +204,6 @@ Known weaknesses
   accesses reach the core one cycle later. It also fixed the phase of
   `pclk`, which the locked release 1.0 bench reads before the seed sets
   it, so every run of that bench has the same clock phase.
-- The equivalence tool of `make eco-equiv` was stopped after 11 minutes of
-  search on release 1.3's layout without a result; sign-off's own
-  equivalence check proved it.
 - Output nets are kept free of readers inside by a rule of the placement
   script, and `make check-models` fails on any output whose net has a
   reader inside.
