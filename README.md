@@ -201,8 +201,12 @@ Known weaknesses
   failed equivalence on the four low bits.
 - The release 1.3 bench cannot tell, at the ports, a counter that returns
   the access cycle's event and restarts at 0 from a correct one whose
-  accesses reach the core one cycle later. It also fixed the phase of
-  `pclk`, which the locked release 1.0 bench reads before the seed sets
+  accesses reach the core one cycle later. Its race checks rest on timing
+  that its interface page now states from what the bench measured at the
+  ports (an access reaches the core a fixed number of cycles after its
+  setup edge, the same for reads and writes), and it reaches neither a
+  counter's wrap nor the carry into its high half. It also fixed the phase
+  of `pclk`, which the locked release 1.0 bench reads before the seed sets
   it, so every run of that bench has the same clock phase.
 - Output nets are kept free of readers inside by a rule of the placement
   script, and `make check-models` fails on any output whose net has a
