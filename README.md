@@ -45,8 +45,9 @@ The outline follows from 47% on the synthesized scan netlist at 1.4 to 1:
 Release 1.3
 -----------
 
-Release 1.3 is the first functional change after release, made on release
-1.2's base layers by metal alone: any access to `CONFLICT[b]`, read or
+Release 1.3 is commit 2e3bea0 too, built by `make eco-final` on release
+1.2's layout. It is the first functional change after release, made on
+release 1.2's base layers by metal alone: any access to `CONFLICT[b]`, read or
 write, returns the count and restarts the counter from that cycle's event,
 so that a counter read at intervals loses no event. Release 1.2's sources
 and flow stay as they are. The change is a patch set in `eco/`
@@ -84,10 +85,10 @@ release 1.2's RTL (`make eco-bench-base`).
 Release 1.2
 -----------
 
-Release 1.2 keeps release 1.1's RTL, synthesized netlist, limits, outline,
-macros and macro places and its 4 result cache lines, and adds two things
-for later metal-only changes (the plan's sections on spare cells and on
-margin):
+Release 1.2 is commit 2e3bea0 (`make final`). It keeps release 1.1's RTL,
+synthesized netlist, limits, outline, macros and macro places and its 4
+result cache lines, and adds two things for later metal-only changes (the
+plan's sections on spare cells and on margin):
 
 - 38 spare groups of eleven gates with a tie-high and a tie-low cell each
   (494 cells), fixed and held from before global placement, on a grid that
@@ -123,8 +124,8 @@ their typical-only Liberty view and are estimates.
 | scan shift, four-state reset check | every chain; no unknown control output | 16 chains, 10,541 registers; pass | pass | yes |
 | hand-off views | rebuilt equal, models true to the block | rebuilt check passes; every port group within 0.91 ps | within 0.84 ps | yes |
 
-The placed cells by class, from the flow's cell origin report on run 16's
-layout: 80,122 of synthesis (69,564 logic cells, 10,541 registers, 16 clock
+The placed cells by class, from the flow's cell origin report on the
+working tree's layout, whose DEF equals run 16's: 80,122 of synthesis (69,564 logic cells, 10,541 registers, 16 clock
 gates and a tie cell; its 1,881 buffers are taken out), 494 spare cells
 with their ties, 11,899 repair buffers in placement and 310 after it, 2,571
 hold cells, 672 clock tree cells, 813 port buffers, 601 scan cells and 87
