@@ -35,6 +35,7 @@ help:
 	@echo "make equiv              netlist against the RTL [NETLIST=file]"
 	@echo "make bench              lock, design and bench checks of sign-off"
 	@echo "make bench-cache        every bench run at one result cache size [CACHE_ENTRIES=n BENCH_JOBS=4]"
+	@echo "make eco-bench-cache    the same with release 1.3's patched bench and RTL"
 	@echo "make early              sign-off's early checks on the placed design"
 	@echo "make function           lock, design, bench, coverage and mutants of sign-off"
 	@echo "make ci                 function checks, flow to placement, equivalence, early checks"
@@ -183,11 +184,15 @@ bench: | $(KIT_STAMP)
 # run measures the cache at the ports and fails unless it finds that size.
 # Logs go to $(BUILD)/bench-cache/CACHE_ENTRIES/, one for each run, named as
 # sign-off names them. Sign-off itself runs the RTL's default of 4 lines.
+# BENCH_DESIGN and BENCH_CACHE_DIR let release 1.3's patched copy use the
+# same target (make eco-bench-cache).
 CACHE_ENTRIES   ?= 4
 BENCH_JOBS      ?= 4
-bench_cache_dir  = $(BUILD)/bench-cache/$(CACHE_ENTRIES)
-bench_json       = $(shell python3 -c 'import json; b = json.load(open("design.json"))$(1); print(" ".join(b) if isinstance(b, list) else b)')
-bench_runs       = $(shell python3 -c 'import json; print(*range(1, 1 + len(json.load(open("design.json"))["bench"]["plusargs"])))')
+BENCH_DESIGN    ?= design.json
+BENCH_CACHE_DIR ?= $(BUILD)/bench-cache
+bench_cache_dir  = $(BENCH_CACHE_DIR)/$(CACHE_ENTRIES)
+bench_json       = $(shell python3 -c 'import json; b = json.load(open("$(BENCH_DESIGN)"))$(1); print(" ".join(b) if isinstance(b, list) else b)')
+bench_runs       = $(shell python3 -c 'import json; print(*range(1, 1 + len(json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"])))')
 
 .PHONY: bench-cache
 bench-cache:
@@ -205,7 +210,7 @@ bench-cache:
 # One run: PASS when the simulator exits 0, the log ends with BENCH PASS and
 # holds no BENCH FAIL, as sign-off judges a run
 $(bench_cache_dir)/run%.verdict: FORCE
-	@plusargs="$$(python3 -c 'import json, sys; print(json.load(open("design.json"))["bench"]["plusargs"][int(sys.argv[1]) - 1])' $*)"; \
+	@plusargs="$$(python3 -c 'import json, sys; print(json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"][int(sys.argv[1]) - 1])' $*)"; \
 	  name=$$(echo $$plusargs | sed 's/^+//; s/ +/,/g'); log=$(@D)/$$name.log; start=$$(date +%s); \
 	  SIM_PARAMS="$(call bench_json,["bench"]["top"]).dut.RESULT_CACHE_ENTRIES=$(CACHE_ENTRIES)" \
 	    $(SIM_RUN) $(@D)/bench.f $(call bench_json,["bench"]["top"]) $$log rtl $$plusargs \

@@ -21,7 +21,7 @@ ECO_STAGE     := 8_metal_eco
 ECO_DB        := $(ECO_FLOW_DIR)/$(ECO_STAGE).odb
 ECO_OWN       := $(ECO_FLOW_DIR)/reports/own_checks.txt
 
-.PHONY: eco-source eco-synth eco-equiv eco-bench eco-bench-base eco eco-final eco-handoff \
+.PHONY: eco-source eco-synth eco-equiv eco-bench eco-bench-base eco-bench-cache eco eco-final eco-handoff \
         eco-views-update eco-checks eco-signoff check-views-same check-views-same-fails
 
 # The patched copy of the sources, with a design description whose paths
@@ -59,6 +59,12 @@ eco-bench-base: $(ECO_SRC)/design.json | $(KIT_STAMP)
 	  tail -3 $(ECO_DIR)/base/signoff.log; echo "FAIL: the patched bench passed release 1.2's RTL"; exit 1; fi
 	@grep -E "^ *(FAIL|fail)|SIGNOFF" $(ECO_DIR)/base/signoff.log | tail -15
 	@echo "the patched bench failed on release 1.2's RTL, as it must"
+
+# The patched bench's runs at CACHE_ENTRIES result cache lines, on the
+# patched RTL; logs in $(ECO_DIR)/bench-cache/CACHE_ENTRIES/
+eco-bench-cache: $(ECO_SRC)/design.json
+	@$(MAKE) --no-print-directory bench-cache BENCH_DESIGN=$(ECO_SRC)/design.json \
+	  RTL_FILES="$(ECO_RTL_FILES)" BENCH_CACHE_DIR=$(ECO_DIR)/bench-cache
 
 # The change on release 1.2's routed layout, by content of its inputs
 eco_inputs = flow/$(ECO_STAGE).tcl flow/config/metal_eco.tcl flow/config/route.tcl flow/common.tcl \

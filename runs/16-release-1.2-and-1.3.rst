@@ -278,6 +278,6 @@ in 15 s (``EQUIVALENT: build/eco/flow/8_metal_eco.v``, on the working
 tree's ECO layout, whose DEF and netlist equal the clone's); on the two
 trial layouts that took seen with the wrong polarity it had searched 9
 and 11 minutes without a result and was stopped. The bench was not run at 8 and 16 result
-cache lines for releases 1.2 and 1.3. Sign-off's DRC judged 56 of the die's
+cache lines for releases 1.2 and 1.3 in this run; run 17 did that later. Sign-off's DRC judged 56 of the die's
 280 windows in both configurations.
 

@@ -161,3 +161,12 @@ sign-off. Each run has its record beside this table.
      - 0 router violations, DRC and LVS pass
      - 82,019 / 97,569
      - SIGNOFF PASS for both configurations, and every own check; 494 spare cells; the ECO adds, removes, moves and resizes no cell
+   * - 17
+     - simulation only: the bench of releases 1.2 and 1.3 at 8 and 16 result cache lines
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 12 of 12 runs pass at each size on both RTLs; the patched bench's ``apb`` runs fail on release 1.2's RTL at 8 lines

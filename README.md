@@ -250,8 +250,11 @@ FAIL and the log's path as each run finishes. Each run first measures the
 cache size at the block's ports, sizes its reference model from it, and
 fails if the measurement differs from `CACHE_ENTRIES`. You find one log per
 run in `build/bench-cache/CACHE_ENTRIES/`, and the command exits non-zero if
-any run fails. On the RTL of release 1.0 every run passed at 4, 8 and 16
-lines; this was not repeated for releases 1.1 to 1.3.
+any run fails. On the RTL of release 1.0, which releases 1.1 and 1.2 keep,
+every run passed at 4, 8 and 16 lines, and again at 8 and 16 in run 17.
+`make eco-bench-cache CACHE_ENTRIES=n` does the same with release 1.3's
+patched bench and RTL; in run 17 all twelve runs passed at 8 and at 16
+lines. Coverage and mutants run at four lines only.
 
 Release 1.3's bench is the patched copy in `build/eco/src/tb`, with the
 same twelve runs; `make eco-bench` runs it on the patched RTL and `make
@@ -275,6 +278,7 @@ Using the repository
 | `make check-spares-fails` | resizes one spare of the final layout and requires the spare check to fail |
 | `make eco-source`, `make eco-bench` | release 1.3: the sources with `eco/` applied, and the lock, design and bench checks on them |
 | `make eco-bench-base` | release 1.3's bench on release 1.2's RTL, which must fail |
+| `make eco-bench-cache CACHE_ENTRIES=n` | release 1.3's bench on its patched RTL built with n result cache lines |
 | `make eco-final` | release 1.3: the metal-only ECO on the final layout, its GDS, own checks and pictures |
 | `make eco-handoff`, `make eco-views-update` | release 1.3's hand-off views, and its timing models into `views/eco/` |
 | `make eco-checks`, `make check-views-same-fails` | release 1.3's scan shift, four-state and model checks and the view check; the view check on a swapped pin |
