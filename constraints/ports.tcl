@@ -19,16 +19,25 @@ for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_scan_out "scan_out\[$chain\]"
 }
 
+# Each budget is a fraction of the core period, as the requirements give it
+# at 900 MHz, rounded to the picosecond. The grade's period in the mode file
+# is therefore the only difference between the speed grades: 444, 444, 444,
+# 500, 611, 611, 556 and 500 ps at 1111 ps, and 400, 400, 400, 450, 550,
+# 550, 500 and 450 ps at 1000 ps.
+proc core_budget {fraction} {
+    expr {round($fraction * $::core_period)}
+}
+
 # List the budgets in function, by interface and edge
 set budgets [list \
-    input  core 444        [ports_of input disp_*] \
-    output core 444        [get_ports disp_ready] \
-    output core 444        [get_ports opnd_*] \
-    output core 500        [get_ports ret_*] \
-    input  core 611        [get_ports wb_*] \
-    output core 611        [get_ports cred_*] \
-    input  core 556        [get_ports fill_in*] \
-    output core 500        [get_ports fill_out*] \
+    input  core [core_budget 0.40] [ports_of input disp_*] \
+    output core [core_budget 0.40] [get_ports disp_ready] \
+    output core [core_budget 0.40] [get_ports opnd_*] \
+    output core [core_budget 0.45] [get_ports ret_*] \
+    input  core [core_budget 0.55] [get_ports wb_*] \
+    output core [core_budget 0.55] [get_ports cred_*] \
+    input  core [core_budget 0.50] [get_ports fill_in*] \
+    output core [core_budget 0.45] [get_ports fill_out*] \
     input  apb  $apb_half  [ports_of input apb_*] \
     output apb  $apb_half  [ports_of output apb_*] \
     input  core $core_half [get_ports [concat $core_scan_in scan_en test_mode]] \

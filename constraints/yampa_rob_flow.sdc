@@ -1,8 +1,9 @@
 # Yampa-ROB constraints for placement and the clock tree
 
-# Set function with aging, and leave scan_en free, so that repair also
+# Set function with aging at the 1 GHz grade, the faster of the two that
+# the one layout signs off at, and leave scan_en free, so that repair also
 # closes the shift paths
-set core_period 1111
+set core_period 1000
 set apb_period 10000
 set shift 0
 set aged 1
@@ -22,6 +23,7 @@ set_case_analysis 0 [get_ports test_mode]
 # Give scan_en most of the cycle. Sign-off holds it by case analysis in
 # function and times it at 10 ns in shift, so the half-period budget of the
 # shared port file only made repair build a deep, fast scan enable tree.
+# It starts at a fifth of the period, 200 ps at 1 GHz.
 # The minimum delay stays at 0, so that hold repair still sees the shift
 # paths.
-set_input_delay {*}$core_clock -max 222 [get_ports scan_en]
+set_input_delay {*}$core_clock -max [expr {round(0.2 * $core_period)}] [get_ports scan_en]
