@@ -18,9 +18,6 @@ FLOW_DIR    ?= $(BUILD)/flow
 # Sources, in the order of the design description
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# Release 1.3, the metal-only change on release 1.2's layout
--include flow/metal_eco.mk
-
 # Result cache size for trial synthesis; empty takes the RTL's default
 RESULT_CACHE_ENTRIES ?=
 
@@ -35,19 +32,14 @@ help:
 	@echo "make equiv              netlist against the RTL [NETLIST=file]"
 	@echo "make bench              lock, design and bench checks of sign-off"
 	@echo "make bench-cache        every bench run at one result cache size [CACHE_ENTRIES=n BENCH_JOBS=4]"
-	@echo "make eco-bench-cache    the same with release 1.3's patched bench and RTL"
 	@echo "make early              sign-off's early checks on the placed design"
 	@echo "make function           lock, design, bench, coverage and mutants of sign-off"
 	@echo "make ci                 function checks, flow to placement, equivalence, early checks"
 	@echo "make handoff            hand-off views from the final layout into $(BUILD)/handoff"
 	@echo "make views-update       copy the built LEF, Liberty and pin order into views/"
 	@echo "make check-models       each Liberty model against the block's own timing"
-	@echo "make eco-source         release 1.3: the sources with eco/ applied, in $(ECO_SRC)"
-	@echo "make eco-bench          release 1.3: lock, design and bench checks on the patched copy"
-	@echo "make eco-final          release 1.3: the metal-only change on the final layout, and its own checks"
-	@echo "make eco-signoff        release 1.3: sign-off of the change"
-	@echo "make signoff            every level from the sources to GDS, the views, then sign-off,"
-	@echo "                        for release 1.2 and then for the release 1.3 change"
+	@echo "make signoff            every level from the sources to GDS, the views, then sign-off"
+	@echo "                        at 1 GHz and at 900 MHz, the own checks and the counter proof"
 	@echo "make clean              remove $(BUILD)"
 
 # Graded technology set-up
@@ -172,7 +164,7 @@ equiv: $(SYNTH_NETLIST)
 	  EQUIV_THREADS=$(THREADS) $(EQUIV) $(NETLIST) $(EQUIV_DIR)
 
 # Sign-off
-SIGNOFF_CONFIG ?= signoff/$(DESIGN_TOP).toml
+SIGNOFF_CONFIG ?= signoff/$(DESIGN_TOP)_1g.toml
 EARLY_INPUT    ?= $(FLOW_DIR)/4_place.def
 PLACED_NETLIST ?= $(FLOW_DIR)/4_place.v
 
@@ -184,8 +176,8 @@ bench: | $(KIT_STAMP)
 # run measures the cache at the ports and fails unless it finds that size.
 # Logs go to $(BUILD)/bench-cache/CACHE_ENTRIES/, one for each run, named as
 # sign-off names them. Sign-off itself runs the RTL's default of 4 lines.
-# BENCH_DESIGN and BENCH_CACHE_DIR let release 1.3's patched copy use the
-# same target (make eco-bench-cache).
+# BENCH_DESIGN and BENCH_CACHE_DIR let another design description use the
+# same target.
 CACHE_ENTRIES   ?= 4
 BENCH_JOBS      ?= 4
 BENCH_DESIGN    ?= design.json
@@ -232,27 +224,26 @@ function: | $(KIT_STAMP)
 	  --out $(BUILD)/signoff-function
 
 ci: function
-	$(MAKE) eco-bench
 	$(MAKE) place
 	$(MAKE) equiv NETLIST=$(PLACED_NETLIST)
 	$(MAKE) early
 
-# Every stage from the sources, the hand-off views, then sign-off and the
-# project's own checks. A failing stage report or own check does not stop
-# sign-off from running; the target fails at the end if anything failed.
+# Every stage from the sources, the hand-off views, then sign-off of the one
+# layout at both speed grades and the project's own checks. A failing stage
+# report or own check does not stop sign-off from running; the target fails
+# at the end if anything failed.
 SIGNOFF_THREADS ?= 4
 SIGNOFF_ARGS    ?=
+SIGNOFF_GRADES  ?= $(DESIGN_TOP)_1g $(DESIGN_TOP)
 signoff: kit synth
 	@status=0; \
 	$(MAKE) final || status=1; \
 	$(MAKE) handoff || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(DESIGN_TOP) || status=1; \
-	$(MAKE) scan-shift xcheck check-models check-spares-fails || status=1; \
-	$(MAKE) eco-source eco-synth || status=1; \
-	$(MAKE) eco-final || status=1; \
-	$(MAKE) eco-handoff || status=1; \
-	$(MAKE) eco-signoff || status=1; \
-	$(MAKE) eco-checks check-views-same-fails eco-bench-base || status=1; \
+	for config in $(SIGNOFF_GRADES); do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$$config || status=1; \
+	done; \
+	$(MAKE) scan-shift xcheck check-models check-views-same || status=1; \
+	$(MAKE) check-spares-fails check-views-same-fails check-clock-arrival-fails || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a stage, sign-off or an own check failed"; fi; \
 	exit $$status
 

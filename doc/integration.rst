@@ -252,9 +252,9 @@ pins and their order, and the clock tree are release 1.2's, and only the
 signal wires and vias of the 36 nets that the change routes again differ. Its LEF (``views/yampa_rob.lef``) and
 pin order (``views/yampa_rob_pins.csv``) equal release 1.2's byte for byte,
 so your floorplan and routing to the block stay as they are. Its four
-Liberty models are its own, in ``views/eco/``, and ``make eco-handoff``
-builds every view of it into ``build/eco/handoff``: take the GDS, netlist,
-SPEF and models from there.
+Liberty models are its own. Release 1.3 is built from commit 2e3bea0
+(``make signoff`` there builds release 1.2 and then the change); take its
+GDS, netlist, SPEF and models from ``build/eco/handoff`` of that build.
 
 For software, an access to ``CONFLICT[b]`` now restarts the counter. A
 read returns the count as it stood before the cycle in which the access
@@ -265,9 +265,8 @@ the same way, ignores ``apb_pwdata``, and its count is lost, since
 ``apb_prdata`` is undefined for a write. Software that wrote ``CONFLICT[b]``
 to clear it before a measurement still works; a read now serves as well.
 In release 1.2 only a write cleared the counter, and an event in the
-clearing cycle was lost. The release 1.3 interface page is release 1.2's
-with ``eco/1-interface.patch`` applied (``make eco-source`` writes it to
-``build/eco/src/doc/interface.rst``).
+clearing cycle was lost. From release 2.0 on, the interface page's
+Registers section describes this behaviour.
 
 Scan and test
 -------------

@@ -93,11 +93,28 @@ $(MODELS_CHECKED): $(HANDOFF_LIBS) flow/handoff_check.tcl
 	@mv $@.part $@
 	@tail -1 $@
 
-# Copy the built text views into the repository, for sign-off to compare
-# with each later build
-views-update: $(HANDOFF_LEF) $(MODELS_CHECKED) $(HANDOFF_PINS)
+# Copy the built timing models into the repository, for sign-off to compare
+# with each later build. The LEF and the pin order in views/ are release
+# 1.2's, which every later release keeps so that the SoC drops it in, and
+# check-views-same holds each build to them byte for byte.
+views-update: $(MODELS_CHECKED)
 	@mkdir -p $(VIEWS_DIR)
-	cp $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_PINS) $(VIEWS_DIR)/
+	cp $(HANDOFF_LIBS) $(VIEWS_DIR)/
+
+.PHONY: check-views-same check-views-same-fails
+check-views-same: $(HANDOFF_LEF) $(HANDOFF_PINS)
+	@scripts/check_same_views.sh $(VIEWS_DIR) $(HANDOFF_DIR) $(DESIGN_TOP)
+
+# The view check has to fail on a pin order with two pins swapped
+VIEWS_BAD_DIR ?= $(BUILD)/checks/views_bad
+check-views-same-fails: $(HANDOFF_LEF) $(HANDOFF_PINS)
+	@rm -rf $(VIEWS_BAD_DIR) && mkdir -p $(VIEWS_BAD_DIR)
+	@cp $(HANDOFF_LEF) $(HANDOFF_PINS) $(VIEWS_BAD_DIR)/
+	@python3 -c 'import sys; p = sys.argv[1]; lines = open(p).read().splitlines(True); \
+	  lines[2], lines[3] = lines[3], lines[2]; open(p, "w").writelines(lines)' $(VIEWS_BAD_DIR)/$(DESIGN_TOP)_pins.csv
+	@if scripts/check_same_views.sh $(VIEWS_DIR) $(VIEWS_BAD_DIR) $(DESIGN_TOP); then \
+	  echo "FAIL: the view check passed a pin order with two pins swapped"; exit 1; fi
+	@echo "the view check failed on a pin order with two pins swapped, as it must"
 
 handoff-clean:
 	rm -rf $(HANDOFF_DIR)

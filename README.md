@@ -20,21 +20,26 @@ change uses in yellow, in `doc/floorplan_1.3.png`.
 2e3bea0. In run 16 (`runs/16-release-1.2-and-1.3.rst`), `make signoff`
 from a clean checkout of that commit ended with SIGNOFF PASS for release
 1.2 (`signoff/yampa_rob.toml`, 29 checks passed) and for the release 1.3
-ECO (`signoff/yampa_rob_eco.toml`, 30 checks passed, `frozen`
-among them with no cell added, removed, moved or resized). Every own check
-passed on both layouts, so `make signoff` ended with status 0, and
-`signoff/pending` is empty. Release 1.2 holds 97,569 placed cells, spares
-included, under the ceiling of 98,000. Releases 1.0 (commit ab2aa15) and
-1.1 (commit c8149e7) stay buildable from their commits.
+ECO (`signoff/yampa_rob_eco.toml` at that commit, 30 checks passed,
+`frozen` among them with no cell added, removed, moved or resized). Every
+own check passed on both layouts. Release 1.2 holds 97,569 placed cells,
+spares included, under the ceiling of 98,000. Releases 1.0 (commit
+ab2aa15) and 1.1 (commit c8149e7) stay buildable from their commits.
+
+The mainline now carries release 1.3's function in its sources and builds
+release 2.0, one new layout for the 1 GHz speed grade that is signed off
+at 1 GHz (`signoff/yampa_rob_1g.toml`) and at 900 MHz
+(`signoff/yampa_rob.toml`). Release 2.0 is not signed off yet.
 
 RTL freeze
 ----------
 
 The RTL was frozen at commit 35b362f. Later RTL changes need a reason from a
-report, a review or a failing test; the one since, in commit a862777,
-registers every fill bus bit every cycle after review finding R17 showed stale
-data. Releases 1.1 and 1.2 change no RTL and no synthesis setting, and
-release 1.3's RTL change is a patch in `eco/` that make applies to a copy.
+report, a review or a failing test. In commit a862777 every fill bus bit is
+registered every cycle, after review finding R17 showed stale data. Releases
+1.1 and 1.2 change no RTL and no synthesis setting. Release 1.3's change of
+`u_csr` was a patch applied to a copy, and release 2.0 folds it into the
+sources.
 The outline follows from 47% on the synthesized scan netlist at 1.4 to 1:
 
 | item | width (um) | height (um) | area (um2) |
@@ -45,32 +50,23 @@ The outline follows from 47% on the synthesized scan netlist at 1.4 to 1:
 Release 1.3
 -----------
 
-Release 1.3 is commit 2e3bea0 too, built by `make eco-final` on release
-1.2's layout. It is the first functional change after release, made on
-release 1.2's base layers by metal alone: any access to `CONFLICT[b]`, read or
-write, returns the count and restarts the counter from that cycle's event,
-so that a counter read at intervals loses no event. Release 1.2's sources
-and flow stay as they are. The change is a patch set in `eco/`
-(specification, model, bench, RTL of `u_csr`), which `make eco-source`
-applies to a copy in `build/eco/src`, and the stage `8_metal_eco`
-(`flow/8_metal_eco.tcl`) on release 1.2's routed database:
+Release 1.3 is commit 2e3bea0 too, where `make signoff` builds release 1.2
+and then its change: a metal-only ECO on release 1.2's routed layout, so
+that any access to `CONFLICT[b]`, read or write, returns the count and
+restarts the counter from that cycle's event, and a counter read at
+intervals loses no event. At that commit the change is a patch set in `eco/`
+(specification, model, bench, RTL of `u_csr`) that make applies to a copy,
+and the stage `8_metal_eco` rewires release 1.2's routed database onto 13
+spare cells. Build releases 1.2 and 1.3 from a checkout of that commit,
+with the locked bench and model of their time, which are the files in its
+`tb/`. Run 16 is their record.
 
-- it drops the write term from the counters' clear decode by moving three
-  readers of one OR2 to the strobe's complement, which needs no gate;
-- it builds each bank's new low bit in a slot of a spare group of `u_csr`'s
-  corner: three banks take a NOR4, a NOR2 and an INVx1, one takes an AOI22,
-  an INVx4, a NAND4 and an OAI22 (13 spares; the longest way from an old
-  low-bit gate through its slot to the register is 16.4 um);
-- it routes the 34 touched nets alone with every other wire held, adding
-  121 um of wire, and streams the GDS.
-
-The LEF and the pin order equal release 1.2's byte for byte (`make
-check-views-same`; `make check-views-same-fails` sees it fail on two
-swapped pins), and the four timing
-models are rebuilt from the ECO layout into `views/eco/`. The patched bench
-checks exact interval counts on every bank, a read and a write racing a
-count and back-to-back reads inside its two `apb` runs; both runs fail on
-release 1.2's RTL (`make eco-bench-base`).
+The LEF and the pin order of release 1.3 equal release 1.2's byte for
+byte, and its four timing models were rebuilt from the ECO layout. Its
+bench checks exact interval counts on every bank, a read and a write racing
+a count and back-to-back reads inside its two `apb` runs. Both runs failed
+on release 1.2's RTL in run 16. That bench and its model are now the
+mainline's.
 
 | figure (sign-off, run 16) | release 1.2 | release 1.3 |
 | --- | --- | --- |
@@ -159,10 +155,12 @@ Hand-off views
 `make handoff` builds the GDS, the LEF abstract, four Liberty timing models
 (`func` and `func_aged` at the slow and fast corners), the routed
 scan-stitched netlist, the SPEF, each mode's constraints and the pin order
-into `build/handoff`, and `make eco-handoff` builds release 1.3's into
-`build/eco/handoff`. The LEF, the models and the pin order are kept in
-`views/` (release 1.3's models in `views/eco/`), and sign-off's `rebuilt`
-check proves them equal to a fresh build. `make check-models` compares each
+into `build/handoff`. The LEF, the models and the pin order are kept in
+`views/`, and sign-off's `rebuilt` check proves them equal to a fresh
+build. The LEF and the pin order are release 1.2's, which every later
+release keeps, so `make views-update` copies only the models, and `make
+check-views-same` holds a build's LEF and pin order to them byte for byte
+(`make check-views-same-fails` sees it fail on two swapped pins). `make check-models` compares each
 model with the block's own timing. The integration notes
 (`doc/integration.rst`) describe every view, the pin order, the clock
 latency, the port budgets, hold inside the block, the supply feed, the
@@ -193,22 +191,6 @@ Known weaknesses
   with a 10 % transition margin in routing strung four buffers on one net
   in the logic band and lost 122 ps of setup there, so that margin stays
   5 %.
-- The release 1.3 ECO stage finds its points by the structure of release
-  1.2's netlist (an OR2 that carries the write bit, an AND2 of the seen
-  register, an AO21 whose B input is the reset) and stops if it does not
-  find them; another base netlist may need other rules. Sign-off's
-  equivalence check, not the stage, proves the result. Its first trial
-  took the seen register's output for seen rather than its complement and
-  failed equivalence on the four low bits.
-- The release 1.3 bench cannot tell, at the ports, a counter that returns
-  the access cycle's event and restarts at 0 from a correct one whose
-  accesses reach the core one cycle later. Its race checks rest on timing
-  that its interface page now states from what the bench measured at the
-  ports (an access reaches the core a fixed number of cycles after its
-  setup edge, the same for reads and writes), and it reaches neither a
-  counter's wrap nor the carry into its high half. It also fixed the phase
-  of `pclk`, which the locked release 1.0 bench reads before the seed sets
-  it, so every run of that bench has the same clock phase.
 - Output nets are kept free of readers inside by a rule of the placement
   script, and `make check-models` fails on any output whose net has a
   reader inside.
@@ -252,13 +234,9 @@ fails if the measurement differs from `CACHE_ENTRIES`. You find one log per
 run in `build/bench-cache/CACHE_ENTRIES/`, and the command exits non-zero if
 any run fails. On the RTL of release 1.0, which releases 1.1 and 1.2 keep,
 every run passed at 4, 8 and 16 lines, and again at 8 and 16 in run 17.
-`make eco-bench-cache CACHE_ENTRIES=n` does the same with release 1.3's
-patched bench and RTL; in run 17 all twelve runs passed at 8 and at 16
-lines. Coverage and mutants run at four lines only.
-
-Release 1.3's bench is the patched copy in `build/eco/src/tb`, with the
-same twelve runs; `make eco-bench` runs it on the patched RTL and `make
-eco-bench-base` on release 1.2's RTL, where its two `apb` runs must fail.
+In run 17 release 1.3's bench, now the mainline's, passed all twelve runs
+at 8 and at 16 lines on release 1.3's RTL. Coverage and mutants run at four
+lines only.
 
 Using the repository
 --------------------
@@ -272,18 +250,12 @@ Using the repository
 | `make function` | the sign-off tool's lock, design, bench, coverage and mutant checks |
 | `make ci` | what `.ci/run` runs on every landing |
 | `make handoff` | every hand-off view from the final layout into `build/handoff` (`make gds`, `lef`, `liberty`, `netlist`, `spef`, `sdc`, `pins` build one each) |
-| `make views-update` | copies the built LEF, Liberty models and pin order into `views/` |
+| `make views-update` | copies the built Liberty models into `views/` |
 | `make check-models` | each Liberty model against the block's own timing at its corner and mode |
 | `make check-transitions-fails` | weakens the final layout's most loaded data buffer and requires the transition check to fail |
 | `make check-spares-fails` | resizes one spare of the final layout and requires the spare check to fail |
-| `make eco-source`, `make eco-bench` | release 1.3: the sources with `eco/` applied, and the lock, design and bench checks on them |
-| `make eco-bench-base` | release 1.3's bench on release 1.2's RTL, which must fail |
-| `make eco-bench-cache CACHE_ENTRIES=n` | release 1.3's bench on its patched RTL built with n result cache lines |
-| `make eco-final` | release 1.3: the metal-only ECO on the final layout, its GDS, own checks and pictures |
-| `make eco-handoff`, `make eco-views-update` | release 1.3's hand-off views, and its timing models into `views/eco/` |
-| `make eco-checks`, `make check-views-same-fails` | release 1.3's scan shift, four-state and model checks and the view check; the view check on a swapped pin |
-| `make eco-signoff` | sign-off of release 1.3 (`signoff/yampa_rob_eco.toml`) |
-| `make signoff` | every stage from the sources, the hand-off views, the sign-off run and the project's own checks, for release 1.2 and then for release 1.3 |
+| `make signoff` | every stage from the sources, the hand-off views, sign-off at 1 GHz and at 900 MHz on the one layout, and the project's own checks |
+| `make check-views-same`, `make check-views-same-fails` | the built LEF and pin order against `views/`, byte for byte; the same check on two swapped pins, which must fail |
 | `make scan-shift`, `make xcheck` | the scan shift and four-state simulations on the final netlist |
 | `make bench-cache CACHE_ENTRIES=n` | the bench's runs on the block built with n result cache lines |
 | `make synth-units` | each RTL unit synthesized alone, with a table in `build/units` |
