@@ -80,3 +80,29 @@ check-spares-fails:
 	@grep -E '^CHECK (PASS|FAIL)|^changed' $(SPARES_BAD_DIR)/report.log || { echo "FAIL: the spare check stopped without a result"; tail -5 $(SPARES_BAD_DIR)/report.log; exit 1; }
 	@grep -q '^CHECK FAIL' $(SPARES_BAD_DIR)/report.log
 	@echo "the spare check failed on the layout with a resized spare, as it must"
+
+# The port arrival comparison has to fail on a layout whose tree moved, here
+# the final layout with its clock root buffer made smaller. The bad database
+# keeps the stage's name, so that the report takes it as routed and reads
+# the stage's parasitics, which still fit because no wire moved.
+CLOCK_ARRIVAL_BAD_DIR ?= $(CHECKS_DIR)/clock_arrival_bad
+CLOCK_ROOT_MASTER     ?= BUFx4_ASAP7_75t_L
+.PHONY: check-clock-arrival-fails
+check-clock-arrival-fails:
+	@test -f $(FLOW_DIR)/7_eco.odb -a -f $(FLOW_DIR)/7_eco.spef || { echo "FAIL: no 7_eco.odb and 7_eco.spef in $(FLOW_DIR)"; exit 1; }
+	@mkdir -p $(CLOCK_ARRIVAL_BAD_DIR)/reports
+	@STAGE_DB=$(FLOW_DIR)/7_eco.odb BAD_DB=$(CLOCK_ARRIVAL_BAD_DIR)/7_eco.odb \
+	  ROOT_PORT=clk ROOT_MASTER=$(CLOCK_ROOT_MASTER) \
+	  $(PNR) -exit scripts/delay_clock_root.tcl > $(CLOCK_ARRIVAL_BAD_DIR)/delay.log 2>&1 || { tail -5 $(CLOCK_ARRIVAL_BAD_DIR)/delay.log; exit 1; }
+	@grep '^delayed' $(CLOCK_ARRIVAL_BAD_DIR)/delay.log
+	@for corner in slow fast; do \
+	  log=$(CLOCK_ARRIVAL_BAD_DIR)/report_$$corner.log; \
+	  echo "clock tree report at $$corner on the delayed root"; \
+	  if env FLOW_DIR=$(CLOCK_ARRIVAL_BAD_DIR) STAGE_DB=$(CLOCK_ARRIVAL_BAD_DIR)/7_eco.odb \
+	    REPORT_SPEF=$(FLOW_DIR)/7_eco.spef REPORT_CORNER=$$corner FLOW_THREADS=$(CHECK_THREADS) \
+	    $(PNR) -exit scripts/report_clock_tree.tcl > $$log 2>&1; then \
+	    echo "FAIL: the arrival comparison passed the delayed root at $$corner"; exit 1; fi; \
+	  grep -E '^CHECK (PASS|FAIL)' $$log || { echo "FAIL: the clock tree report stopped without a result"; tail -5 $$log; exit 1; }; \
+	  grep -q '^CHECK FAIL clock_arrival' $$log || { echo "FAIL: the report failed at $$corner, but not on the arrival"; exit 1; }; \
+	done
+	@echo "the arrival comparison failed on the layout with a delayed clock root, as it must"
