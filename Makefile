@@ -13,6 +13,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/handoff.mk
 include scripts/checks.mk
+include formal/formal.mk
 FLOW_DIR    ?= $(BUILD)/flow
 
 # Sources, in the order of the design description
@@ -34,7 +35,9 @@ help:
 	@echo "make bench-cache        every bench run at one result cache size [CACHE_ENTRIES=n BENCH_JOBS=4]"
 	@echo "make early              sign-off's early checks on the placed design"
 	@echo "make function           lock, design, bench, coverage and mutants of sign-off"
-	@echo "make ci                 function checks, flow to placement, equivalence, early checks"
+	@echo "make proof              formal proof of u_csr's conflict counters [FORMAL_ENGINES='prove pdr']"
+	@echo "make proof-fails        each broken copy of u_csr fails its property"
+	@echo "make ci                 function checks, the counter proof, flow to placement, equivalence, early checks"
 	@echo "make handoff            hand-off views from the final layout into $(BUILD)/handoff"
 	@echo "make views-update       copy the built LEF, Liberty and pin order into views/"
 	@echo "make check-models       each Liberty model against the block's own timing"
@@ -224,6 +227,7 @@ function: | $(KIT_STAMP)
 	  --out $(BUILD)/signoff-function
 
 ci: function
+	$(MAKE) proof proof-fails
 	$(MAKE) place
 	$(MAKE) equiv NETLIST=$(PLACED_NETLIST)
 	$(MAKE) early
@@ -244,6 +248,7 @@ signoff: kit synth
 	done; \
 	$(MAKE) scan-shift xcheck check-models check-views-same || status=1; \
 	$(MAKE) check-spares-fails check-views-same-fails check-clock-arrival-fails || status=1; \
+	$(MAKE) proof proof-fails || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a stage, sign-off or an own check failed"; fi; \
 	exit $$status
 
