@@ -58,6 +58,20 @@ foreach net [[block] getNets] {
 }
 puts "ECO start: [dict size $cells_before] cells, [dict size $nets_before] nets"
 
+# Size the clock root for the port registers' clock arrival, which the SoC
+# balances its tree to. The root size moves every register's arrival alike,
+# so skew and internal paths stay as they are.
+if {$eco_clock_root_master ne ""} {
+  set loads [[[[block] findBTerm clk] getNet] getITerms]
+  if {[llength $loads] != 1} {
+    error "clk drives [llength $loads] pins, where one root buffer was expected"
+  }
+  set root [[lindex $loads 0] getInst]
+  set before [[$root getMaster] getName]
+  $root swapMaster [[ord::get_db] findMaster $eco_clock_root_master]
+  puts "clock root: [$root getName] from $before to $eco_clock_root_master"
+}
+
 # Time the routed wires
 global_route -start_incremental
 set_max_transition $eco_data_slew [current_design]
@@ -295,8 +309,13 @@ proc larger_twin {name} {
   }
   return ""
 }
+# Judge the slews with scan_en free. The function constraints read above
+# hold it at 0, and their case analysis stays in force when another file is
+# read, so the timer gave the scan enable tree no transition, and a leaf of
+# 93.7 ps at a clock gate's SE pin went unseen (run 18).
 set ::env(TIMING_ROLE) slow
-read_constraints 1 $::env(AGED_SDC)
+read_constraints 1
+unset_case_analysis [get_ports scan_en]
 set_max_transition $eco_data_slew_target [current_design]
 set_max_transition -clock_path $eco_clock_slew [all_clocks]
 for {set round 0} {$round < $eco_sizing_rounds} {incr round} {
