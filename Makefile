@@ -247,6 +247,7 @@ signoff: kit synth
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$$config || status=1; \
 	done; \
 	$(MAKE) scan-shift xcheck check-models check-views-same || status=1; \
+	$(MAKE) check-models MODEL_CONSTRAINTS=constraints/$(DESIGN_TOP)_1g CHECKS_DIR=$(BUILD)/checks_1g || status=1; \
 	$(MAKE) check-spares-fails check-views-same-fails check-clock-arrival-fails || status=1; \
 	$(MAKE) proof proof-fails || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a stage, sign-off or an own check failed"; fi; \

@@ -3,6 +3,8 @@
 HANDOFF_DIR     ?= build/handoff
 HANDOFF_THREADS ?= 4
 VIEWS_DIR       ?= views
+# Mode constraints of the views, by grade: constraints/yampa_rob_1g for 1 GHz
+HANDOFF_CONSTRAINTS ?= constraints/$(DESIGN_TOP)
 
 FINAL_STAGE     ?= 7_eco
 HANDOFF_DB      := $(FLOW_DIR)/$(FINAL_STAGE).odb
@@ -78,12 +80,12 @@ $(HANDOFF_PINS): $(HANDOFF_DB) flow/handoff_pins.tcl $(handoff_common)
 $(handoff_base)_%.lib: $(HANDOFF_DB) $(HANDOFF_SPEF) flow/handoff_liberty.tcl flow/config/cts.tcl \
                        $(handoff_common) $(wildcard constraints/*)
 	$(call run_handoff,handoff_liberty,liberty_$*,\
-	  HANDOFF_MODE=$(view_mode) HANDOFF_CORNER=$(view_corner) HANDOFF_SDC=constraints/$(DESIGN_TOP)_$(view_mode).sdc)
+	  HANDOFF_MODE=$(view_mode) HANDOFF_CORNER=$(view_corner) HANDOFF_SDC=$(HANDOFF_CONSTRAINTS)_$(view_mode).sdc)
 
 $(handoff_base)_%.sdc: $(HANDOFF_DB) $(HANDOFF_SPEF) flow/handoff_sdc.tcl $(handoff_common) \
                        $(wildcard constraints/*)
 	$(call run_handoff,handoff_sdc,sdc_$*,\
-	  HANDOFF_MODE=$(view_mode) HANDOFF_CORNER=$(view_corner) HANDOFF_SDC=constraints/$(DESIGN_TOP)_$(view_mode).sdc)
+	  HANDOFF_MODE=$(view_mode) HANDOFF_CORNER=$(view_corner) HANDOFF_SDC=$(HANDOFF_CONSTRAINTS)_$(view_mode).sdc)
 
 # Check the four models together, since the fast ones are judged against
 # the slow ones

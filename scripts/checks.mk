@@ -27,6 +27,7 @@ MODEL_VIEWS  ?= func_slow func_aged_slow func_fast func_aged_fast
 MODEL_DB     ?= $(FLOW_DIR)/7_eco.odb
 MODEL_SPEF   ?= $(MODEL_DIR)/$(DESIGN_TOP).spef
 MODEL_CHECKS ?= $(CHECKS_DIR)/models/own_checks.txt
+MODEL_CONSTRAINTS ?= constraints/$(DESIGN_TOP)
 
 model_corner = $(lastword $(subst _, ,$(1)))
 model_mode   = $(patsubst %_$(call model_corner,$(1)),%,$(1))
@@ -34,7 +35,7 @@ model_mode   = $(patsubst %_$(call model_corner,$(1)),%,$(1))
 # Compare one view and add its result line to a list: $(call model_check,VIEW,LIST)
 model_check  = scripts/own_check.sh $(2) "check_timing_model $(1)" \
                env STAGE_DB=$(MODEL_DB) MODEL_LIB=$(MODEL_DIR)/$(DESIGN_TOP)_$(1).lib \
-               MODEL_SDC=constraints/$(DESIGN_TOP)_$(call model_mode,$(1)).sdc \
+               MODEL_SDC=$(MODEL_CONSTRAINTS)_$(call model_mode,$(1)).sdc \
                MODEL_CORNER=$(call model_corner,$(1)) MODEL_SPEF=$(MODEL_SPEF) \
                CHECK_DIR=$(CHECKS_DIR)/models FLOW_THREADS=$(CHECK_THREADS) \
                $(PNR) -exit scripts/check_timing_model.tcl
