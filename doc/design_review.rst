@@ -269,3 +269,75 @@ before that work began.
        denser over ``u_csr``'s counters than over the west band.
      - the ECO stage's report of each spare used and its distance to the
        cells it joins
+
+Release 2.0: the 1 GHz speed grade
+----------------------------------
+
+The plan for release 2.0, one new layout that signs off at 1 GHz and at
+900 MHz and carries release 1.3's function in all layers, was reviewed the
+same way before that work began, against the requirements, the 900 MHz and
+1 GHz limits and the measured figures of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - With the aging derate on the model's clock-to-output arc, the operand
+       outputs looked about 2 ps short at 1 GHz, and an added operand stage
+       was held in reserve. That stage moves ``opnd_*`` a cycle later, so a
+       writeback in that cycle reaches neither D1 to D3 nor the scheduler's
+       wakeup offset. The router's port timing, 18 to 40 ps pessimistic,
+       could have approved it for a path that sign-off passes.
+     - high
+     - Every port keeps release 1.3's cycle timing, and an RTL change needs
+       a sign-off timing report of a path that no layout closes. Port paths
+       are ranked by sign-off's report alone.
+     - sign-off's ``func_aged`` port report at 1 GHz in run 19, and the
+       locked bench; release 2.0 changes no RTL beyond release 1.3's
+   * - T2
+     - Release 1.3's tree puts 256 ps of insertion at SS, and the SoC
+       balances its own tree to it. A new tree with useful skew and threshold
+       changes can move the port registers' mean arrival by 30 to 40 ps
+       within the 350 ps limit, and then every input of the twelve instances
+       loses that much hold at FF, where the minimum input delay is 0.
+     - high
+     - The mean clock arrival at the port registers stays within 5 ps of
+       release 1.3's at SS and at FF, measured by the project's clock tree
+       report, since sign-off's insertion figure counts every register.
+     - the ``clock_arrival`` own check at both corners in runs 18 and 19,
+       and ``make check-clock-arrival-fails``
+   * - T3
+     - The aged model's clock-to-output arcs carry no aging derate. An SoC
+       that forgets to derate them sees each output 5 % of that arc better
+       than it is, 20 to 30 ps on a 450 to 550 ps arc.
+     - medium
+     - The convention of release 1.x stays, since the SoC derates a model
+       as it derates any cell. The integration notes give each output
+       group's slack at 1 GHz in ``func_aged`` at SS as the block alone sees
+       it, and the derates that reach it.
+     - ``make check-models`` on the 2.0 layout, and the table of output
+       group slacks in the integration notes (run 19)
+   * - T4
+     - A proof from reset never reaches a counter's carry, which takes
+       65,536 events, nor its wrap at 2^32, so its carry and wrap properties
+       pass unexercised. The restart property fails on release 1.2's
+       ``u_csr`` within a few cycles, which a single failing case would
+       accept while both gaps stay open.
+     - high
+     - The proof starts from any counter value, its covers reach a carry, a
+       wrap and an access in the cycle after the low half rolls over, and
+       each property fails on a copy of ``u_csr`` with that one step broken.
+     - ``make proof`` and ``make proof-fails``, in CI and in ``make
+       signoff``
+   * - T5
+     - 3 mW a macro is the 900 MHz figure. At 1 GHz a macro takes about
+       3.33 mW, so the drop check would be slightly kind.
+     - low
+     - The 1 GHz limits take 3.34 mW a macro.
+     - sign-off's ``ir`` check at 1 GHz in run 19

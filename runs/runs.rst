@@ -170,3 +170,12 @@ sign-off. Each run has its record beside this table.
      - -
      - -
      - 12 of 12 runs pass at each size on both RTLs; the patched bench's ``apb`` runs fail on release 1.2's RTL at 8 lines
+   * - 18
+     - release 2.0, 1 GHz: placement, then four routed layouts (A to D)
+     - -177.1 placed; +50.1 routed (+50.6 sign-off on A)
+     - -28,009 placed; 0 routed
+     - 9.1
+     - 0
+     - 0 router violations
+     - 82,224 / 96,924
+     - all failing placed endpoints start at ``u_operand.first_q``; the ECO sizes the clock root for release 1.3's port arrival (-0.5 / +0.7 ps) and sees the scan enable slews (92.0 ps)
