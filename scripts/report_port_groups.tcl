@@ -34,7 +34,7 @@ proc group_slacks {groups} {
     }
     set port [get_property $path [expr {$side eq "to" ? "endpoint" : "startpoint"}]]
     dict set slacks $group [list [llength $ports] [expr {[get_property $path slack]}] \
-      [get_full_name $port] [expr {[get_property $path arrival]}]]
+      [get_full_name $port] [expr {[get_property [lindex [get_property $path points] end] arrival]}]]
   }
   return $slacks
 }
