@@ -141,4 +141,4 @@ Checks on the way
   byte for byte.
 
 Not done in this run: the full sign-off of layout D at either grade, and
-its models; run 19 does both from a clean checkout.
+its models; runs 19 and 20 do both from a clean checkout.

@@ -179,3 +179,21 @@ sign-off. Each run has its record beside this table.
      - 0 router violations
      - 82,224 / 96,924
      - all failing placed endpoints start at ``u_operand.first_q``; the ECO sizes the clock root for release 1.3's port arrival (-0.5 / +0.7 ps) and sees the scan enable slews (92.0 ps)
+   * - 19
+     - release 2.0: ``make signoff`` from a clean checkout, stopped in the 1 GHz sign-off
+     - +50.5 (sign-off, 1 GHz)
+     - 0
+     - 9.1
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 82,224 / 96,924
+     - the power check refused the workload's 900 MHz clock at 1 GHz, so power and the drop were not judged; the 1 GHz configuration now runs the workload at 1 ns
+   * - 20
+     - release 2.0: ``make signoff`` from a clean checkout, ``--record``
+     - +50.5 at 1 GHz, +161.5 at 900 MHz (sign-off)
+     - 0
+     - 9.1
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 82,224 / 96,924
+     - SIGNOFF PASS for ``yampa_rob_1g`` and ``yampa_rob`` on the one layout, and every own check and the counter proof

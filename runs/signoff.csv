@@ -1,20 +1,20 @@
 name,figure,value
-yampa_rob,bench_cycles,3219
+yampa_rob,bench_cycles,3223
 yampa_rob,bench_dispatch_ops_per_cycle,4
 yampa_rob,bench_retire_ops_per_cycle,4
-yampa_rob,cell_area_um2,12900.7
+yampa_rob,cell_area_um2,12685.2
 yampa_rob,core_area_um2,25602.5
 yampa_rob,die_area_um2,26308.4
 yampa_rob,excepted_endpoints,15404
 yampa_rob,exceptions,11
-yampa_rob,hold_slack_ns,0.009074
+yampa_rob,hold_slack_ns,0.009111
 yampa_rob,max_delays_ns,11.111
 yampa_rob,period_ns,1.111
-yampa_rob,power_mw,110.919
-yampa_rob,setup_slack_ns,0.106513
-yampa_rob,synth_cells,82019
+yampa_rob,power_mw,109.938
+yampa_rob,setup_slack_ns,0.161548
+yampa_rob,synth_cells,82224
 yampa_rob,timed_endpoints,91100
-yampa_rob,wire_length_um,964758
+yampa_rob,wire_length_um,895627
 yampa_rob-eco,bench_cycles,3223
 yampa_rob-eco,bench_dispatch_ops_per_cycle,4
 yampa_rob-eco,bench_retire_ops_per_cycle,4
@@ -31,3 +31,19 @@ yampa_rob-eco,setup_slack_ns,0.106589
 yampa_rob-eco,synth_cells,82224
 yampa_rob-eco,timed_endpoints,91100
 yampa_rob-eco,wire_length_um,964880
+yampa_rob_1g,bench_cycles,3223
+yampa_rob_1g,bench_dispatch_ops_per_cycle,4
+yampa_rob_1g,bench_retire_ops_per_cycle,4
+yampa_rob_1g,cell_area_um2,12685.2
+yampa_rob_1g,core_area_um2,25602.5
+yampa_rob_1g,die_area_um2,26308.4
+yampa_rob_1g,excepted_endpoints,15404
+yampa_rob_1g,exceptions,11
+yampa_rob_1g,hold_slack_ns,0.009111
+yampa_rob_1g,max_delays_ns,11
+yampa_rob_1g,period_ns,1
+yampa_rob_1g,power_mw,122.117
+yampa_rob_1g,setup_slack_ns,0.050548
+yampa_rob_1g,synth_cells,82224
+yampa_rob_1g,timed_endpoints,91100
+yampa_rob_1g,wire_length_um,895627
