@@ -298,7 +298,7 @@ same way before that work began, against the requirements, the 900 MHz and
      - Every port keeps release 1.3's cycle timing, and an RTL change needs
        a sign-off timing report of a path that no layout closes. Port paths
        are ranked by sign-off's report alone.
-     - sign-off's ``func_aged`` port report at 1 GHz in run 19, and the
+     - sign-off's ``func_aged`` port report at 1 GHz in run 20, and the
        locked bench; release 2.0 changes no RTL beyond release 1.3's
    * - T2
      - Release 1.3's tree puts 256 ps of insertion at SS, and the SoC
@@ -322,7 +322,7 @@ same way before that work began, against the requirements, the 900 MHz and
        group's slack at 1 GHz in ``func_aged`` at SS as the block alone sees
        it, and the derates that reach it.
      - ``make check-models`` on the 2.0 layout, and the table of output
-       group slacks in the integration notes (run 19)
+       group slacks in the integration notes (run 20)
    * - T4
      - A proof from reset never reaches a counter's carry, which takes
        65,536 events, nor its wrap at 2^32, so its carry and wrap properties
@@ -340,4 +340,4 @@ same way before that work began, against the requirements, the 900 MHz and
        3.33 mW, so the drop check would be slightly kind.
      - low
      - The 1 GHz limits take 3.34 mW a macro.
-     - sign-off's ``ir`` check at 1 GHz in run 19
+     - sign-off's ``ir`` check at 1 GHz in run 20

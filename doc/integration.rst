@@ -61,22 +61,27 @@ pins (``VDD``, ``VSS``) are on M9.
 Clocks and resets
 -----------------
 
-=============  =======  ==================================================
-clock          period   notes
-=============  =======  ==================================================
-``clk``        1111 ps  core clock, 900 MHz; 10 ns in scan shift
-``pclk``       10 ns    APB clock, asynchronous to ``clk``
-=============  =======  ==================================================
+=============  ================  ==============================================
+clock          period            notes
+=============  ================  ==============================================
+``clk``        1000 or 1111 ps   core clock, 1 GHz or 900 MHz by speed grade;
+                                 10 ns in scan shift
+``pclk``       10 ns             APB clock, asynchronous to ``clk``
+=============  ================  ==============================================
+
+From release 2.0 on, one layout serves both speed grades: it is signed off
+at 1 GHz against the 1 GHz limits and at 900 MHz against release 1.x's. You
+take the same views at either grade.
 
 The block's own tree takes ``clk`` from its pin to 10,541 flops and the 18
 macro clock pins. The Liberty models carry its latency as clock tree arcs at
-library delay (run 16, release 1.2; release 1.3 is the same):
+library delay (release 2.0, run 20):
 
 ===========  =====================  ===================
 corner       ``clk`` (ps)           ``pclk`` (ps)
 ===========  =====================  ===================
-slow         216 to 256             45 to 52
-fast         128 to 155             27 to 30
+slow         216 to 256             46 to 53
+fast         126 to 154             28 to 31
 ===========  =====================  ===================
 
 At the fast corner the largest ``clk`` figure is at a macro clock pin. The
@@ -88,8 +93,8 @@ then hold as stated.
 ``rst_n`` and ``presetn`` are active low and may assert asynchronously. Each
 is synchronized inside the block by two registers. The block bounds each
 reset's path from its pin to its synchronizer at one period of its own clock
-(1111 ps and 10 ns), and uses 69 ps of ``rst_n``'s bound and 56 ps of
-``presetn``'s at the slow aged corner (run 16). The models give the two
+(1000 or 1111 ps, and 10 ns), and uses 130 ps of ``rst_n``'s bound and 57 ps
+of ``presetn``'s at the slow aged corner (run 20, the router's timer). The models give the two
 pins their capacitance and no timing arc, so you time them as asynchronous
 inputs in your own reset tree. Hold ``rst_n`` low for at least four
 ``clk`` cycles. Either reset may come alone, in mid-traffic, and the interface
@@ -130,21 +135,23 @@ Port budgets
 ------------
 
 The budgets are the delays outside the block, from the mean clock arrival at
-its port registers. Your side must meet them at the slow aged corner.
+its port registers. Your side must meet them at the slow aged corner. Each
+keeps the same fraction of the period at both speed grades, since the
+neighbours that drive and take these ports run on the same clock.
 
-=====================  ===========  ========
-ports                  direction    budget
-=====================  ===========  ========
-``disp_*``             in           444 ps
-``disp_ready``         out          444 ps
-``opnd_*``             out          444 ps
-``ret_*``              out          500 ps
-``wb_*``               in           611 ps
-``cred_return``        out          611 ps
-``fill_in``            in           556 ps
-``fill_out``           out          500 ps
-``apb_*``              in and out   5 ns
-=====================  ===========  ========
+=====================  ===========  ========  ========  ========
+ports                  direction    share     900 MHz   1 GHz
+=====================  ===========  ========  ========  ========
+``disp_*``             in           40 %      444 ps    400 ps
+``disp_ready``         out          40 %      444 ps    400 ps
+``opnd_*``             out          40 %      444 ps    400 ps
+``ret_*``              out          45 %      500 ps    450 ps
+``wb_*``               in           55 %      611 ps    550 ps
+``cred_return``        out          55 %      611 ps    550 ps
+``fill_in``            in           50 %      556 ps    500 ps
+``fill_out``           out          45 %      500 ps    450 ps
+``apb_*``              in and out   50 %      5 ns      5 ns
+=====================  ===========  ========  ========  ========
 
 Every input is characterized with a ``BUFx4_ASAP7_75t_L`` driver and every
 output with a 5 fF load. The minimum delay is 0 on every port. Every input
@@ -159,8 +166,9 @@ Hold inside the block
 ---------------------
 
 The block meets hold inside it with +9.1 ps at the fast aged corner
-(``func_aged`` at FF, run 16), the smallest slack of any of its paths in any
-mode. It closes with that margin, above the +5.4 ps of release 1.1, so that
+(``func_aged`` at FF, release 2.0 in run 20, as in release 1.2), the smallest
+slack of any of its paths in any mode and at either speed grade, since hold
+does not depend on the period. It closes with that margin, above the +5.4 ps of release 1.1, so that
 a later metal-only change and the SoC's own timing still leave it positive.
 When you time the twelve instances flat, from the SoC's clock pin of each
 instance through the block's own tree, hold inside a block can read a few
@@ -184,8 +192,9 @@ row to row, each bump with a 16 um square pad that lands on the M9 straps of
 its rail under it along the pad's whole height. Each pad covers two straps
 of its rail, and the analysis feeds them at a point every 2 um over the pad
 (432 points). Your grid and bumps must give at least that feed, or the
-block's drop figures (VDD 2.17 %, VSS 2.07 % of the 3 % limit at the
-fast corner in run 16) no longer hold. The SoC grid's own drop to the block's
+block's drop figures no longer hold: VDD 2.40 % and VSS 2.30 % of the 3 %
+limit at 1 GHz, and 2.16 % and 2.07 % at 900 MHz, at the typical corner in
+run 20. The SoC grid's own drop to the block's
 pins comes on top.
 
 Hand-off views
@@ -232,9 +241,11 @@ in all four models, so you apply your own derates to them as to any cell.
 ``make check-models`` times the block at each model's corner and mode and
 compares it with the model, port group by port group, within 3 ps. The
 tolerance covers the ideal input ramp that a model assumes where the block
-is timed through a ``BUFx4_ASAP7_75t_L`` on each input. In run 16 every port
-group of every model of releases 1.2 and 1.3 agreed with the block within
-0.91 ps. A model cannot
+is timed through a ``BUFx4_ASAP7_75t_L`` on each input. In run 20 every port
+group of every model agreed with the block within 0.86 ps, under the
+constraints of both speed grades. The models do not depend on the period:
+written from the 1 GHz constraints they equal the 900 MHz ones byte for
+byte, so one set serves both grades. A model cannot
 tie an input's setup to the load on another pin, so no output net of the
 block has a reader inside besides the buffer to its pin.
 
@@ -242,6 +253,70 @@ The SDC files are each mode's constraints read on the routed block and
 written out again, so they need none of the project's constraint scripts.
 Times are in ps and loads in fF. Each port delay names the register that it
 counts from.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new layout in all layers that you take at 1 GHz or at
+900 MHz, as a drop-in for release 1.3. It carries release 1.3's function
+(see below) and changes nothing that your floorplan or tree sees:
+
+- the outline, the macros and their places, the pins and their order are
+  release 1.2's, and ``views/yampa_rob.lef`` and ``views/yampa_rob_pins.csv``
+  are release 1.2's files, which every build is held to byte for byte
+  (``make check-views-same``);
+- every port keeps release 1.3's cycle timing;
+- the mean clock arrival at the 1,459 port registers, the flops next to the
+  data ports, stays within 5 ps of release 1.3's, so the tree that you
+  balanced to release 1.3 stays balanced.
+
+Only the timing models, netlist, SPEF and GDS are new. The clock arrival at
+the port registers, without derates, as the project's clock tree report
+measures it (run 20):
+
+===========  ===============  ===============  ========
+corner       release 1.3      release 2.0      change
+===========  ===============  ===============  ========
+slow         234.2 ps         233.7 ps         -0.5 ps
+fast         138.8 ps         139.5 ps         +0.7 ps
+===========  ===============  ===============  ========
+
+Power on the bench workload is 122.1 mW at 1 GHz and 109.9 mW at 900 MHz,
+of which the macros take 80.9 and 72.8 mW, and leakage 1.36 mW (sign-off,
+run 20, each macro taken at 3.34 mW at 1 GHz and 3 mW at 900 MHz). Hold inside the
+block is +9.1 ps at the fast aged corner, as above.
+
+The table gives each port group's worst setup slack at 1 GHz in
+``func_aged`` at the slow corner, as the block alone sees it (``make
+port-groups``, the open timer on the final layout, whose credit return
+figure equals sign-off's). The first column carries the block's own
+derates: a late derate of 1.05 for variation on every cell and wire delay,
+times 1.05 for aging on every cell delay, and 1.10 instead of 1.05 on the
+register file macros. The aged Liberty model's clock-to-output and clock
+tree arcs are at library delay, so you reach the first column only if you
+derate those arcs as the block does. A flow that applies variation but
+forgets aging sees the second column, and one that derates nothing sees the
+third.
+
+=================  =====  ========  ============  ============  ============
+output group       ports  budget    mode          variation     no derate
+                                    derates       only
+=================  =====  ========  ============  ============  ============
+``disp_ready``     1      400 ps    +419.9 ps     +426.8 ps     +433.4 ps
+``opnd_*``         595    400 ps    +230.0 ps     +245.3 ps     +260.6 ps
+``ret_*``          77     450 ps    +248.8 ps     +260.6 ps     +272.8 ps
+``cred_return``    4      550 ps    +187.8 ps     +197.6 ps     +208.1 ps
+``fill_out``       288    450 ps    +316.4 ps     +325.3 ps     +334.4 ps
+``apb_*``          34     5 ns      +4796.1 ps    +4804.0 ps    +4811.7 ps
+=================  =====  ========  ============  ============  ============
+
+The worst output of the block is therefore the credit return, with
++187.8 ps, which sign-off's port report gives as well (run 20). On the
+``clk`` outputs the aging derate is worth 7 to 15 ps and both derates 14 to
+31 ps, and a flow that leaves the model's arcs without them gains that much
+slack that the block does not have. The inputs have +125.8 ps (``wb_*``), +160.7 ps
+(``fill_in``) and +256.3 ps (``disp_*``) in the first column. The setup arcs
+of the aged model already carry the derates, so you apply none to them.
 
 Release 1.3
 -----------
@@ -285,5 +360,6 @@ The register file macros have only a typical timing view. Their delays take
 a further 10 % derate, so every timing figure that passes through a macro is
 an estimate: the worst ``clk`` latency of the fast models, which ends at a
 macro clock pin, and the minimum period. No port path passes through a macro. The
-macros' power is their Liberty power and 3 mW each that sign-off adds, so
-the power and drop figures are estimates too.
+macros' power is their Liberty power and what sign-off adds for each, 3 mW
+at 900 MHz and 3.34 mW at 1 GHz, so the power and drop figures are
+estimates too.

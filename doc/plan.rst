@@ -8,7 +8,8 @@ writeback buses and retires up to four operations a cycle into the
 architectural register file (ARF). It also carries the load-store unit's L2
 fill bus through one register stage. The block is hardened once, flat, on
 ASAP7 with top module ``yampa_rob``, and is placed twelve times in the SoC.
-It runs at 900 MHz at the slow corner (SS, 0.63 V, 100 C).
+It runs at 900 MHz at the slow corner (SS, 0.63 V, 100 C), and from release
+2.0 one layout also runs at 1 GHz there.
 
 What you see at the ports and registers is specified in the Yampa-ROB
 interface page, and the RTL units and their signals in the Yampa-ROB
@@ -34,13 +35,16 @@ Modes and corners
 mode              ``clk`` period  derates
 ================  ==============  ==========================================
 ``func``          1111 ps         5% early and late OCV on cells and nets
+                  (1000 ps)
 ``func_aged``     1111 ps         OCV, and 5% late on every cell at the slow
-                                  corner and on clock cells at the fast corner
+                  (1000 ps)       corner and on clock cells at the fast corner
 ``shift``         10 ns           as ``func``
 ``shift_aged``    10 ns           as ``func_aged``
 ================  ==============  ==========================================
 
-``pclk`` is 10 ns in every mode and asynchronous to ``clk``. The aging derate
+The figures in parentheses are the 1 GHz grade's, whose mode files
+(``constraints/yampa_rob_1g_*.sdc``) differ from the 900 MHz ones in the
+period alone. ``pclk`` is 10 ns in every mode and asynchronous to ``clk``. The aging derate
 multiplies onto the OCV derate, so a late cell at the slow aged corner counts
 1.05 x 1.05 = 1.1025 times its library delay. The macros have only a typical
 Liberty view, so their delays take a further 10% derate and every figure that
@@ -560,6 +564,47 @@ The ECO stage assigns the four banks to slots of the four ``csr`` groups so
 that the longest way from the old low-bit gate through the slot to the
 register is as short as it can be. Its report lists every net cut, every
 spare used with its distance to each cell it joins, and the wire added.
+
+Release 2.0: the 1 GHz speed grade
+----------------------------------
+
+Release 2.0 is one new layout that signs off at 1 GHz (1000 ps) and at
+900 MHz on the same graded corner, with release 1.3's function in its
+sources. The outline, macro places, pins and pin order are release 1.2's,
+and every port keeps release 1.3's cycle timing, so the SoC drops it in.
+The port budgets keep their share of the period, and uncertainty, skew,
+insertion and transition limits stay as they are.
+
+===============================================  ===========  ===========
+item                                             900 MHz      1 GHz
+===============================================  ===========  ===========
+period                                           1111         1000
+setup uncertainty                                -33          -33
+clock skew (tree target)                         -80          -80
+clock OCV                                        -38          -38
+flop clock-to-output and setup, derated          -124         -124
+left for logic and wire, derated                 836          725
+divided by 1.05 x 1.05                           758          658
+===============================================  ===========  ===========
+
+A register path loses about 100 ps of logic and wire at library delay.
+Release 1.2 closed with +106.5 ps at 1111 ps, so its worst internal path
+would miss by about 5 ps at 1000 ps. On release 1.2's layout the open timer
+reads -4.5 ps at 1000 ps in ``func_aged`` at SS. The time comes from the
+layout, since the RTL is frozen and no port may gain a stage: sizing,
+thresholds (SLVT up to 25 % of the cells), useful skew within the 80 ps
+limit, and placement. The port paths have room: sign-off's worst output at
+1111 ps, the credit return, has +250 ps, and at 1 GHz the period loses
+111 ps while the output budget shrinks by 61 ps.
+
+The SoC balances its tree to release 1.3's clock latency, so the mean clock
+arrival at the port registers stays within 5 ps of release 1.3's at SS and
+at FF. A later arrival takes hold from every input at FF, where the minimum
+input delay is 0. Hold keeps at least +9 ps at FF aged, and the highest data
+transition at most 93 ps, as in release 1.2, so a later metal change has
+the same room. The placed count stays at or below 98,000 with release 1.2's
+38 spare groups, placed afresh and unused. Each macro is taken at 3.34 mW,
+the 900 MHz figure scaled with frequency.
 
 Result cache size
 -----------------

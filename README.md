@@ -6,30 +6,33 @@ an automotive application core. Each cycle it renames a group of four
 operations, hands their eight operands to the issue scheduler, takes results
 from four writeback buses and retires up to four operations into a 32 x 64-bit
 architectural register file. It also carries the load-store unit's 288-bit L2
-fill bus through one register stage. The block is hardened flat on ASAP7 at
-900 MHz (SS, 0.63 V, 100 C) as `yampa_rob`, with nine 64 x 64 1R1W register
-file macros, and is placed twelve times in the SoC.
+fill bus through one register stage. The block is hardened flat on ASAP7 as
+`yampa_rob`, with nine 64 x 64 1R1W register file macros, and is placed
+twelve times in the SoC. One layout serves two speed grades at SS, 0.63 V,
+100 C: 1 GHz and 900 MHz.
 
-![Floorplan of release 1.2 (run 16): the placed cells coloured by the unit they belong to (a cell without a unit in its name takes the unit of most of its neighbours in the netlist), the 38 spare cell groups in magenta, the destination macro at the top of the west band, the operand and retirement macro columns with the logic band between them, and the east band with the fill channel and its fence](doc/floorplan.png)
+![Floorplan of release 2.0 (run 20): the placed cells coloured by the unit they belong to (a cell without a unit in its name takes the unit of most of its neighbours in the netlist), the 38 spare cell groups in magenta, the destination macro at the top of the west band, the operand and retirement macro columns with the logic band between them, and the east band with the fill channel and its fence](doc/floorplan.png)
 
-The routed layout of release 1.2, with the supply wires left out, is in
+The routed layout of release 2.0, with the supply wires left out, is in
 `doc/layout.png`, and release 1.3's floorplan, with the spare cells that its
 change uses in yellow, in `doc/floorplan_1.3.png`.
 
-**Sign-off state.** Releases 1.2 and 1.3 are signed off, both from commit
-2e3bea0. In run 16 (`runs/16-release-1.2-and-1.3.rst`), `make signoff`
-from a clean checkout of that commit ended with SIGNOFF PASS for release
-1.2 (`signoff/yampa_rob.toml`, 29 checks passed) and for the release 1.3
-ECO (`signoff/yampa_rob_eco.toml` at that commit, 30 checks passed,
-`frozen` among them with no cell added, removed, moved or resized). Every
-own check passed on both layouts. Release 1.2 holds 97,569 placed cells,
-spares included, under the ceiling of 98,000. Releases 1.0 (commit
-ab2aa15) and 1.1 (commit c8149e7) stay buildable from their commits.
+**Sign-off state.** Release 2.0 is signed off at both speed grades, from
+commit ce8a281. In run 20 (`runs/20-release-2.0-signoff.rst`), `make
+signoff` from a clean checkout of that commit built the one layout and
+ended with SIGNOFF PASS for `yampa_rob_1g` (1 GHz, 29 checks passed) and for
+`yampa_rob` (900 MHz, 29 checks passed). Every own check and the counter
+proof passed, `make signoff` ended with status 0, and `signoff/pending` is
+empty. The layout holds 96,924 placed cells, spares included, under the
+ceiling of 98,000.
 
-The mainline now carries release 1.3's function in its sources and builds
-release 2.0, one new layout for the 1 GHz speed grade that is signed off
-at 1 GHz (`signoff/yampa_rob_1g.toml`) and at 900 MHz
-(`signoff/yampa_rob.toml`). Release 2.0 is not signed off yet.
+Releases 1.2 and 1.3 are signed off, both from commit 2e3bea0. In run 16
+(`runs/16-release-1.2-and-1.3.rst`), `make signoff` from a clean checkout of
+that commit ended with SIGNOFF PASS for release 1.2 (29 checks passed) and
+for the release 1.3 ECO (30 checks passed, `frozen` among them with no cell
+added, removed, moved or resized), and every own check passed on both
+layouts. Releases 1.0 (commit ab2aa15) and 1.1 (commit c8149e7) stay
+buildable from their commits.
 
 RTL freeze
 ----------
@@ -39,13 +42,83 @@ report, a review or a failing test. In commit a862777 every fill bus bit is
 registered every cycle, after review finding R17 showed stale data. Releases
 1.1 and 1.2 change no RTL and no synthesis setting. Release 1.3's change of
 `u_csr` was a patch applied to a copy, and release 2.0 folds it into the
-sources.
-The outline follows from 47% on the synthesized scan netlist at 1.4 to 1:
+sources. The outline follows from 47% on the synthesized scan netlist at 1.4 to 1:
 
 | item | width (um) | height (um) | area (um2) |
 | --- | --- | --- | --- |
 | die | 191.8 | 137.2 | 26,308 |
 | core | 189.6 | 135.0 | 25,602 |
+
+Release 2.0
+-----------
+
+Release 2.0 is commit ce8a281 (`make signoff`). It is one new layout in all
+layers, signed off at 1 GHz (`signoff/yampa_rob_1g.toml`, the 1 GHz limits)
+and at 900 MHz (`signoff/yampa_rob.toml`, release 1.x's limits), and a
+drop-in for release 1.3:
+
+- It carries release 1.3's function, now folded into the sources: the
+  interface page's Registers section, the bench and model, which equal the
+  locked ones, and `u_csr`. No other RTL changed, and every port keeps
+  release 1.3's cycle timing.
+- The outline, macro places, pins and pin order are release 1.2's. The LEF
+  and the pin order in `views/` are release 1.2's files, and `make
+  check-views-same` holds every build to them byte for byte.
+- The mean clock arrival at the 1,459 port registers is within 0.7 ps of
+  release 1.3's at both corners (own clock tree report, 5 ps allowed).
+- The four timing models are new, and the same for both grades.
+
+The two grades differ in the core period alone: the port budgets keep their
+share of the period (40 % for dispatch and operands, 45 % for retirement and
+fill out, 50 % for fill in, 55 % for writeback and credits), and the four
+1 GHz mode files differ from the 900 MHz ones in the period. Synthesis keeps
+release 1.2's settings and 900 MHz constraints, and the layout is built at
+1000 ps.
+
+Release 1.2's flow and floorplan closed 1 GHz at the first routed layout
+(run 18). Its first placement failed 402 endpoints at 1000 ps, every one of
+them on the fan-out of one register, `u_operand.first_q`, which the setup
+repair after the clock tree sizes and buffers. Two fixes followed, both in
+the ECO stage: the clock root is swapped for a smaller buffer, which moves
+every register's clock alike and puts the port registers within 1 ps of
+release 1.3's arrival, and the driver sizing for the 92 ps transition aim
+now sees the scan enable tree, which the function constraints' case
+analysis had hidden. No SLVT step, useful skew or placement change was
+needed, and none was made. The first clean-checkout sign-off (run 19)
+stopped at the 1 GHz power check, because the bench's workload ran at the
+design description's 900 MHz period; the 1 GHz configuration now runs it at
+1 ns, and run 20 passed.
+
+| figure (run 20; release 1.2 from run 16) | requirement or aim | release 2.0 | release 1.2 |
+| --- | --- | --- | --- |
+| setup, `func_aged` at SS, 1 GHz | 0 | +50.5 ps | -4.5 ps (open timer) |
+| setup, `func_aged` at SS, 900 MHz | 0 | +161.5 ps | +106.5 ps |
+| worst output, `func_aged` at SS, 1 GHz | 0 | +187.8 ps (`cred_return`) | not timed |
+| hold, `func_aged` at FF | at least +9 ps | +9.1 ps | +9.1 ps |
+| highest data transition | at most 93 ps | 92.0 ps | 92.4 ps |
+| skew / insertion at SS (own report) | 80 / 350 ps | 40.4 / 255.9 ps | 39.5 / 256 ps |
+| port register clock arrival against 1.3, SS / FF | within 5 ps | -0.5 / +0.7 ps | 0 / 0 |
+| clock trunk layers | M5 and M6 | no trunk wire off them | same |
+| placed cells, spares included | at most 98,000 | 96,924 | 97,569 |
+| spare groups | 38, unused | 38, unused | 38, unused |
+| SLVT share | at most 25 % | 8.2 % | 5.4 % |
+| standard cell area | no limit | 12,685.2 um2 | 12,900.7 um2 |
+| power on the workload, 1 GHz / 900 MHz | no limit | 122.1 / 109.9 mW | not measured / 110.9 mW |
+| leakage | no limit | 1.36 mW | 1.30 mW |
+| static drop VDD / VSS, 1 GHz | 3 % per rail | 2.40 / 2.30 % | not measured |
+| static drop VDD / VSS, 900 MHz | 3 % per rail | 2.16 / 2.07 % | 2.17 / 2.07 % |
+| signal wire | no limit | 895,627 um | 964,758 um |
+| timing models against the block | within 3 ps | within 0.86 ps, both grades | within 0.91 ps |
+| bench, coverage, mutants | pass, 90 % | pass; 99.7 % lines, 99.2 % branches; 93 % and 90 % of mutants | same |
+| scan shift, four-state check | every chain | 16 chains, 10,541 registers; pass | pass |
+
+Timing through the macros rests on their typical-only view and is an
+estimate, and so are power and drop. Release 1.2's 1 GHz setup comes from
+the open timer on its routed layout, which gives sign-off's own +50.5 ps on
+release 2.0. Run 20's record gives the cells by class, the worst path of
+each port group, and the same figures for release 1.3.
+
+Nothing of release 2.0's targets is open. Its weaknesses stand below.
 
 Release 1.3
 -----------
@@ -156,41 +229,51 @@ Hand-off views
 (`func` and `func_aged` at the slow and fast corners), the routed
 scan-stitched netlist, the SPEF, each mode's constraints and the pin order
 into `build/handoff`. The LEF, the models and the pin order are kept in
-`views/`, and sign-off's `rebuilt` check proves them equal to a fresh
-build. The LEF and the pin order are release 1.2's, which every later
-release keeps, so `make views-update` copies only the models, and `make
-check-views-same` holds a build's LEF and pin order to them byte for byte
-(`make check-views-same-fails` sees it fail on two swapped pins). `make check-models` compares each
-model with the block's own timing. The integration notes
+`views/`, and sign-off's `rebuilt` check proves them equal to a fresh build
+under both grades' configurations. The LEF and the pin order are release
+1.2's, which every later release keeps, so `make views-update` copies only
+the models, and `make check-views-same` holds a build's LEF and pin order to
+them byte for byte (`make check-views-same-fails` sees it fail on two
+swapped pins). The models do not depend on the period, so one set serves
+both grades, and `make check-models` compares each with the block's own
+timing under either grade's constraints. The integration notes
 (`doc/integration.rst`) describe every view, the pin order, the clock
-latency, the port budgets, hold inside the block, the supply feed, the
-neighbours' obligations, release 1.3's change, scan, and the figures that
-are estimates.
+latency, the port budgets of both grades, hold inside the block, the supply
+feed, the neighbours' obligations, release 2.0's drop-in terms and each
+output group's slack with and without the derates, release 1.3's change,
+scan, and the figures that are estimates.
 
 Known weaknesses
 ----------------
 
-- The placed count, 97,569, is twice the first plan's 49,000 and 431
-  under the ceiling, so a next base has little room for more spares or
-  margin. The 8-read 4-write ARF, the write queues, the operand path, the
-  entry status and the alias table make 82,019 synthesized cells, and the
-  layout adds 11,899 repair buffers in placement for the 100 ps transition
-  limit and 2,571 hold cells (run 16). The plan derives the size unit by
-  unit.
+- The placed count, 96,924 in release 2.0, is twice the first plan's 49,000
+  and 1,076 under the ceiling, so a next base has little room for more
+  spares or margin. The 8-read 4-write ARF, the write queues, the operand
+  path, the entry status and the alias table make 82,224 synthesized cells,
+  and the layout adds 10,989 repair buffers in placement for the 100 ps
+  transition limit and 2,566 hold cells (run 20). The plan derives the size
+  unit by unit.
 - The spare grid is coarse outside `u_csr`'s corner: 23 by 22.5 um in the
   west band, and 2 groups in the whole east band. A change in the fill
   channel or the east band's writeback registers would find its spares
-  20 um or more away. Release 1.3 used 13 spares in three of the four
-  groups over the counters; one group and two second slots there are still
-  free for a next change.
-- Two data drivers stay just over the 92 ps sizing target at their largest
-  size (highest data transition 92.4 ps, run 16). In run 13's trials,
-  densities of 0.72 to 0.85 each left one small failure (a trunk jog, a
-  macro clock slew, an ECO buffer chain in a full region) that a flow step
-  now mends; another netlist may find a new one. A trial of release 1.2
-  with a 10 % transition margin in routing strung four buffers on one net
-  in the logic band and lost 122 ps of setup there, so that margin stays
-  5 %.
+  20 um or more away. Release 2.0 places release 1.2's 38 groups afresh, all
+  unused.
+- Setup at 1 GHz has +50.5 ps in sign-off, on the fan-out of
+  `u_operand.first_q`, and hold at the fast aged corner +9.1 ps, just over
+  the 9 ps that the plan keeps for a metal-only change.
+- The tree builder, given release 1.2's settings on the 1 GHz placement,
+  put the port registers 4.7 ps ahead of release 1.3's clock arrival at the
+  slow corner, and the ECO swaps the root buffer to bring them within 1 ps.
+  A tree built under the smaller root came out 12.6 ps late (run 18), so
+  another placement may need another root size; the own clock arrival check
+  fails if it does.
+- The highest data transition is 92.0 ps, on the 92 ps sizing aim (run 20).
+  In run 13's trials, densities of 0.72 to 0.85 each left one small failure
+  (a trunk jog, a macro clock slew, an ECO buffer chain in a full region)
+  that a flow step now mends; another netlist may find a new one. A trial
+  of release 1.2 with a 10 % transition margin in routing strung four
+  buffers on one net in the logic band and lost 122 ps of setup there, so
+  that margin stays 5 %.
 - Output nets are kept free of readers inside by a rule of the placement
   script, and `make check-models` fails on any output whose net has a
   reader inside.
@@ -199,18 +282,27 @@ Known weaknesses
   7 %, and the split of that rise was not measured.
 - The macros have typical Liberty views only, so every path and the drop
   through them are estimates. Sign-off adds 3 mW to each macro's own
-  Liberty power, so the drop analysis carries 72 mW of macros.
+  Liberty power at 900 MHz and 3.34 mW at 1 GHz.
 - The Liberty models carry the aging derate on their setup, hold and
   minimum period arcs only; the clock-to-output and clock tree arcs are at
-  library delay in all four models.
+  library delay in all four models. An SoC that forgets to derate them sees
+  the outputs up to 20 ps better than they are at 1 GHz; the integration
+  notes give each output group's figure with and without the derates.
 - The flow's timer propagates the tie cells' constants and times no slew on
   tied nets, which sign-off does. One buffer for 64 tied macro pins showed
   300 ps of slew at sign-off only (run 11); the own transition check cannot
   see such a net.
 - Sign-off's DRC runs the kit's deck on 56 of the die's 280 windows; the
-  other windows were not checked in runs 12, 14, 15 and 16.
+  other windows were not checked in runs 12, 14, 15, 16, 19 and 20.
 - The router's port timing reads 18 to 40 ps pessimistic against
-  sign-off's, so the ECO repairs some port paths that need nothing.
+  sign-off's (37 ps on the credit return of the 1 GHz layout), so the ECO
+  repairs some port paths that need nothing. `make port-groups` times the
+  ports with the open timer, which matches sign-off.
+- The counter proof starts at the register handshake's strobe, which it
+  drives freely. The APB side, the crossing and the number of cycles an
+  access takes to reach the core are not proved; the bench measures them at
+  the ports, and cannot tell an access that reaches the core a cycle later.
+  The broken copies and covers are bounded at 6 cycles (`formal/README.rst`).
 - Four mutants survive as equivalent under the specification: two reset
   values in the register handshakes, which the specification bounds only
   from above; `opnd_group` and its neighbours while `opnd_valid` is low; and
@@ -238,6 +330,24 @@ In run 17 release 1.3's bench, now the mainline's, passed all twelve runs
 at 8 and at 16 lines on release 1.3's RTL. Coverage and mutants run at four
 lines only.
 
+The conflict counters of `u_csr` are also proved formally on their RTL with
+the open property checker (`formal/`), because no bench run reaches a
+counter's carry into its high half (65,536 events) or its wrap. `make proof`
+proves the count an access returns, the restart from the access cycle's
+event in that exact cycle, counting, the carry, the wrap, reset and the
+count enable from any counter value, with k-induction and with PDR, and
+reaches covers of a carry, a wrap and an access in the cycle after the low
+half rolls over. `make proof-fails` breaks one step at a time in ten copies
+of `u_csr`, release 1.2's among them, and requires each to fail its
+property. Both fit in CI, which runs them on every landing (about 80 s
+together), and `make signoff` runs them too. An undecided proof fails.
+
+CI (`.ci/run`) runs `make ci`: the sign-off tool's lock, design, bench,
+coverage and mutant checks, the counter proof and its broken copies, the
+flow to placement with its floorplan check, equivalence of the placed
+netlist, and sign-off's early checks at 1 GHz. It passed in 690 s on commit
+ce8a281.
+
 Using the repository
 --------------------
 
@@ -248,12 +358,15 @@ Using the repository
 | `make place` | floorplan, power grid, scan, placement, and the floorplan check |
 | `make final` | clock tree, routing, ECO, fill, GDS, own reports and pictures |
 | `make function` | the sign-off tool's lock, design, bench, coverage and mutant checks |
+| `make proof`, `make proof-fails` | the formal proof of `u_csr`'s conflict counters; each broken copy of `u_csr` must fail its property |
 | `make ci` | what `.ci/run` runs on every landing |
 | `make handoff` | every hand-off view from the final layout into `build/handoff` (`make gds`, `lef`, `liberty`, `netlist`, `spef`, `sdc`, `pins` build one each) |
 | `make views-update` | copies the built Liberty models into `views/` |
-| `make check-models` | each Liberty model against the block's own timing at its corner and mode |
+| `make check-models` | each Liberty model against the block's own timing at its corner and mode (`MODEL_CONSTRAINTS=constraints/yampa_rob_1g` for the 1 GHz constraints) |
 | `make check-transitions-fails` | weakens the final layout's most loaded data buffer and requires the transition check to fail |
 | `make check-spares-fails` | resizes one spare of the final layout and requires the spare check to fail |
+| `make check-clock-arrival-fails` | swaps the final layout's clock root for a BUFx4 and requires the port registers' clock arrival check to fail |
+| `make port-groups` | each port group's worst setup slack under the aged constraints at the slow corner, with and without the derates, by the open timer |
 | `make signoff` | every stage from the sources, the hand-off views, sign-off at 1 GHz and at 900 MHz on the one layout, and the project's own checks |
 | `make check-views-same`, `make check-views-same-fails` | the built LEF and pin order against `views/`, byte for byte; the same check on two swapped pins, which must fail |
 | `make scan-shift`, `make xcheck` | the scan shift and four-state simulations on the final netlist |
@@ -276,4 +389,5 @@ Documents
 | `doc/plan.rst` | floorplan, clocking, power, sizes and margins |
 | `doc/design_review.rst` | review findings and the test or run that covers each |
 | `doc/integration.rst` | notes for the SoC team and the hand-off views |
+| `formal/README.rst` | the conflict counter proof: properties, covers, broken copies, assumptions |
 | `runs/runs.rst` | the run table, with a record of each run that decided something |
