@@ -251,6 +251,10 @@ block has a reader inside besides the buffer to its pin.
 
 The SDC files are each mode's constraints read on the routed block and
 written out again, so they need none of the project's constraint scripts.
+``make sdc`` writes the 900 MHz grade's, and ``make sdc
+HANDOFF_CONSTRAINTS=constraints/yampa_rob_1g HANDOFF_DIR=build/handoff_1g``
+the 1 GHz grade's, which differ in the period and the port budgets alone
+(``cred_return``, for example, has 550 ps instead of 611 ps).
 Times are in ps and loads in fF. Each port delay names the register that it
 counts from.
 
