@@ -39,8 +39,10 @@ help:
 	@echo "make proof-fails        each broken copy of u_csr fails its property"
 	@echo "make ci                 function checks, the counter proof, flow to placement, equivalence, early checks"
 	@echo "make handoff            hand-off views from the final layout into $(BUILD)/handoff"
-	@echo "make views-update       copy the built LEF, Liberty and pin order into views/"
-	@echo "make check-models       each Liberty model against the block's own timing"
+	@echo "make views-update       copy the built Liberty models into views/"
+	@echo "make check-views-same   the built LEF and pin order against views/, byte for byte"
+	@echo "make check-models       each Liberty model against the block's own timing [MODEL_CONSTRAINTS=...]"
+	@echo "make port-groups        each port group's slack at the slow aged corner, by the open timer"
 	@echo "make signoff            every level from the sources to GDS, the views, then sign-off"
 	@echo "                        at 1 GHz and at 900 MHz, the own checks and the counter proof"
 	@echo "make clean              remove $(BUILD)"
@@ -139,7 +141,7 @@ synth-units: $(UNIT_LIST) $(UNIT_SDC) | $(KIT_STAMP)
 # on a netlist
 NETLIST     ?= $(SYNTH_NETLIST)
 SDC_DIR     ?= $(BUILD)/sdc
-SDC_MODES   ?= func func_aged shift shift_aged flow
+SDC_MODES   ?= func func_aged shift shift_aged 1g_func 1g_func_aged 1g_shift 1g_shift_aged flow
 SDC_BUILT   ?= 0
 
 SDC_LOGS    := $(foreach mode,$(SDC_MODES),$(foreach role,slow fast,$(SDC_DIR)/$(mode)_$(role).log))
