@@ -9,12 +9,40 @@ BUILD       ?= build
 THREADS     ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
+# Layouts of the one netlist: release 2.0 and the compact derivative. Each
+# has a settings file in flow/layouts/, and its own build, hand-off, check
+# and views folders.
+LAYOUTS     := yampa_rob yampa_rob_c
+LAYOUT      ?= yampa_rob
+ifeq ($(filter $(LAYOUT),$(LAYOUTS)),)
+$(error LAYOUT=$(LAYOUT) is none of $(LAYOUTS))
+endif
+layout_tag       := $(patsubst $(DESIGN_TOP)%,%,$(LAYOUT))
+LAYOUT_SETTINGS  ?= flow/layouts/$(LAYOUT).tcl
+FLOW_DIR         ?= $(BUILD)/flow$(layout_tag)
+HANDOFF_DIR      ?= $(BUILD)/handoff$(layout_tag)
+CHECKS_DIR       ?= $(BUILD)/checks$(layout_tag)
+VIEWS_DIR        ?= views$(if $(layout_tag),/$(LAYOUT))
+export LAYOUT_SETTINGS
+
+# Per layout: flow threads, so that both flows fill the machine side by
+# side and each repeats exactly, its sign-off configurations, and the own
+# checks that hold for it alone
+LAYOUT_THREADS_yampa_rob   := 8
+LAYOUT_THREADS_yampa_rob_c := 7
+FLOW_THREADS               ?= $(LAYOUT_THREADS_$(LAYOUT))
+SIGNOFF_GRADES_yampa_rob   := yampa_rob_1g yampa_rob
+SIGNOFF_GRADES_yampa_rob_c := yampa_rob_c_1g yampa_rob_c
+LAYOUT_CHECKS_yampa_rob    := check-layout-digest check-layout-digest-fails check-views-same \
+                              check-views-same-fails check-clock-arrival-fails
+LAYOUT_CHECKS_yampa_rob_c  := check-pin-sequence check-pin-sequence-fails check-spare-distance \
+                              check-spare-distance-fails check-pin-pitch-fails
+
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/handoff.mk
 include scripts/checks.mk
 include formal/formal.mk
-FLOW_DIR    ?= $(BUILD)/flow
 
 # Sources, in the order of the design description
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -25,6 +53,9 @@ RESULT_CACHE_ENTRIES ?=
 .PHONY: help kit kit-check synth sdc-check equiv bench function early ci signoff clean FORCE
 
 help:
+	@echo "Layout targets take LAYOUT=yampa_rob (release 2.0, the default) or LAYOUT=yampa_rob_c"
+	@echo "(the compact derivative); each has its own build, hand-off, check and views folders."
+	@echo ""
 	@echo "make kit                graded technology set-up in $(KIT_DIR)"
 	@echo "make kit-check          hold $(KIT_DIR) to the kit and the grade"
 	@echo "make synth              synthesis into $(SYNTH_DIR) [RESULT_CACHE_ENTRIES=n]"
@@ -43,8 +74,16 @@ help:
 	@echo "make check-views-same   the built LEF and pin order against views/, byte for byte"
 	@echo "make check-models       each Liberty model against the block's own timing [MODEL_CONSTRAINTS=...]"
 	@echo "make port-groups        each port group's slack at the slow aged corner, by the open timer"
-	@echo "make signoff            every level from the sources to GDS, the views, then sign-off"
-	@echo "                        at 1 GHz and at 900 MHz, the own checks and the counter proof"
+	@echo "make check-layout-digest   release 2.0's stage DEFs against their recorded digests"
+	@echo "make check-layout-digest-fails  the digest check fails on a layout with one setting changed"
+	@echo "make check-pin-pitch-fails the pin placement refuses a 13.8 um fill channel"
+	@echo "make check-spare-distance  every register within 20 um of a spare group (derivative)"
+	@echo "make check-pin-sequence    the derivative's pin order against release 2.0's sequence"
+	@echo "make flow-script SCRIPT=report_band_fill STAGE_DEF=file   row fill by band"
+	@echo "make flow-script SCRIPT=report_column_crossings STAGE_DEF=file   nets across column A"
+	@echo "make signoff            both layouts from the sources to GDS side by side, their views,"
+	@echo "                        sign-off of each at 1 GHz and 900 MHz, the own checks and the"
+	@echo "                        counter proof [SIGNOFF_LAYOUTS=yampa_rob_c SIGNOFF_THREADS=4]"
 	@echo "make clean              remove $(BUILD)"
 
 # Graded technology set-up
@@ -169,7 +208,7 @@ equiv: $(SYNTH_NETLIST)
 	  EQUIV_THREADS=$(THREADS) $(EQUIV) $(NETLIST) $(EQUIV_DIR)
 
 # Sign-off
-SIGNOFF_CONFIG ?= signoff/$(DESIGN_TOP)_1g.toml
+SIGNOFF_CONFIG ?= signoff/$(LAYOUT)_1g.toml
 EARLY_INPUT    ?= $(FLOW_DIR)/4_place.def
 PLACED_NETLIST ?= $(FLOW_DIR)/4_place.v
 
@@ -219,7 +258,7 @@ $(bench_cache_dir)/run%.verdict: FORCE
 	    $$(( $$(date +%s) - start )) $$log
 
 early: $(EARLY_INPUT) | $(KIT_STAMP)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(EARLY_INPUT) --out $(BUILD)/signoff-early
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(EARLY_INPUT) --out $(BUILD)/signoff-early$(layout_tag)
 
 $(FLOW_DIR)/4_place.def: $(FLOW_DIR)/4_place.odb
 
@@ -233,26 +272,44 @@ ci: function
 	$(MAKE) place
 	$(MAKE) equiv NETLIST=$(PLACED_NETLIST)
 	$(MAKE) early
+	$(MAKE) place LAYOUT=yampa_rob_c
+	$(MAKE) check-pin-pitch-fails LAYOUT=yampa_rob_c
+	$(MAKE) early LAYOUT=yampa_rob_c
 
-# Every stage from the sources, the hand-off views, then sign-off of the one
-# layout at both speed grades and the project's own checks. A failing stage
-# report or own check does not stop sign-off from running; the target fails
-# at the end if anything failed.
+# Every stage from the sources, the hand-off views, sign-off of each layout
+# at both speed grades and the project's own checks. The layouts run side by
+# side, each with its own thread counts, and their output lines carry the
+# layout's name. A failing stage report or own check does not stop sign-off
+# from running; the target fails at the end if anything failed.
 SIGNOFF_THREADS ?= 4
 SIGNOFF_ARGS    ?=
-SIGNOFF_GRADES  ?= $(DESIGN_TOP)_1g $(DESIGN_TOP)
+SIGNOFF_LAYOUTS ?= $(LAYOUTS)
+SIGNOFF_GRADES  ?= $(SIGNOFF_GRADES_$(LAYOUT))
+
+.PHONY: signoff-layout
 signoff: kit synth
+	@status=0; \
+	$(MAKE) --no-print-directory -j $(words $(SIGNOFF_LAYOUTS)) $(SIGNOFF_LAYOUTS:%=signoff-layout-%) || status=1; \
+	$(MAKE) proof proof-fails || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a stage, sign-off or an own check failed"; fi; \
+	exit $$status
+
+signoff-layout-%: kit synth
+	@$(MAKE) --no-print-directory signoff-layout LAYOUT=$* 2>&1 | sed -u 's/^/[$*] /'
+
+# One layout: its stages, views, both sign-offs and its own checks
+signoff-layout: kit synth
 	@status=0; \
 	$(MAKE) final || status=1; \
 	$(MAKE) handoff || status=1; \
 	for config in $(SIGNOFF_GRADES); do \
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$$config || status=1; \
 	done; \
-	$(MAKE) scan-shift xcheck check-models check-views-same || status=1; \
-	$(MAKE) check-models MODEL_CONSTRAINTS=constraints/$(DESIGN_TOP)_1g CHECKS_DIR=$(BUILD)/checks_1g || status=1; \
-	$(MAKE) check-spares-fails check-views-same-fails check-clock-arrival-fails || status=1; \
-	$(MAKE) proof proof-fails || status=1; \
-	if [ $$status -ne 0 ]; then echo "make signoff: a stage, sign-off or an own check failed"; fi; \
+	$(MAKE) scan-shift xcheck check-models || status=1; \
+	$(MAKE) check-models MODEL_CONSTRAINTS=constraints/$(DESIGN_TOP)_1g CHECKS_DIR=$(CHECKS_DIR)_1g || status=1; \
+	$(MAKE) -k check-transitions-fails check-spares-fails $(LAYOUT_CHECKS_$(LAYOUT)) \
+	  PIN_CANDIDATE=$(HANDOFF_DIR)/$(DESIGN_TOP)_pins.csv || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: layout $(LAYOUT): a stage, sign-off or an own check failed"; fi; \
 	exit $$status
 
 clean:

@@ -88,9 +88,10 @@ proc put_macro {inst x y} {
   puts [format "macro %-32s R0 at %8.3f %8.3f" [$inst getName] $x $y]
 }
 
-# Place the value macros in two columns of four, bank 0 on top, centred on
-# the core height. Column B (retirement) stands east_band_width from the
-# east core edge, column A (operand) a logic band further west.
+# Place the value macros in two columns of four, bank 0 on top, from the
+# layout's column origin or else centred on the core height. Column B
+# (retirement) stands east_band_width from the east core edge, column A
+# (operand) a logic band further west.
 set core [[block] getCoreArea]
 set core_x0 [um [$core xMin]]
 set core_y0 [um [$core yMin]]
@@ -100,7 +101,14 @@ set macro [$db findMaster $macro_master]
 set macro_width [um [$macro getWidth]]
 set macro_height [um [$macro getHeight]]
 set column_height [expr {3 * $macro_pitch_y + $macro_height}]
-set column_y0 [floor_to [expr {$core_y0 + ($core_height - $column_height) / 2.0}] $macro_grid_y]
+if {$macro_column_y0 eq ""} {
+  set column_y0 [floor_to [expr {$core_y0 + ($core_height - $column_height) / 2.0}] $macro_grid_y]
+} else {
+  set column_y0 $macro_column_y0
+}
+if {$column_y0 < $core_y0 || $column_y0 + $column_height > $core_y1} {
+  error [format "macro column %.3f to %.3f um leaves the core" $column_y0 [expr {$column_y0 + $column_height}]]
+}
 set column_b_x [floor_to [expr {$core_x1 - $east_band_width - $macro_width}] $macro_grid_x]
 set column_a_x [floor_to [expr {$column_b_x - $middle_band_width - $macro_width}] $macro_grid_x]
 foreach bank {0 1 2 3} {

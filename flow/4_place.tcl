@@ -1,6 +1,7 @@
 # Placement
 
 source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/config/floorplan.tcl
 source $flow_dir/config/place.tcl
 load_stage 3_scan
 set_layers
@@ -33,6 +34,43 @@ remove_buffers
 # Place the spare cell groups, fixed and held, before anything else moves
 source $flow_dir/spare_cells.tcl
 
+# Cap the density of the logic and east bands during global placement, so
+# that the cells that the west band cannot hold do not crowd the nets
+# across column A. The caps go with the pin strips after placement.
+set columns [dict create]
+foreach inst [macro_insts] {
+  foreach {pattern column} [list $operand_macro_pattern a $retire_macro_pattern b] {
+    if {[regexp $pattern [$inst getName]]} {
+      dict set columns $column [list [um [[$inst getBBox] xMin]] [um [[$inst getBBox] xMax]]]
+    }
+  }
+}
+set core [[block] getCoreArea]
+set fence [lindex [[[block] findRegion fill_fence] getBoundaries] 0]
+foreach {band density} $band_max_density {
+  lassign [dict get $columns a] a_x0 a_x1
+  lassign [dict get $columns b] b_x0 b_x1
+  switch $band {
+    logic {
+      set boxes [list [list [expr {$a_x1 + $macro_halo_x}] [um [$core yMin]] \
+        [expr {$b_x0 - $macro_halo_x - $pin_strip_width}] [um [$core yMax]]]]
+    }
+    east {
+      set boxes [list [list [expr {$b_x1 + $macro_halo_x}] [um [$core yMin]] [um [$core xMax]] [um [$fence yMin]]] \
+        [list [expr {$b_x1 + $macro_halo_x}] [um [$fence yMax]] [um [$core xMax]] [um [$core yMax]]]]
+    }
+    default {
+      error "band_max_density names no band $band"
+    }
+  }
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set cap [odb::dbBlockage_create [block] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+    $cap setMaxDensity $density
+    puts [format "band cap: %s band at %d%% from %.2f %.2f to %.2f %.2f um" $band $density $x0 $y0 $x1 $y1]
+  }
+}
+
 # Place for timing and routability. The placer's own repair passes are not
 # kept: they rebuffered every net at overflows of 0.3 and 0.18, where the
 # wires are still far from their final length, and added 36,000 buffers.
@@ -49,8 +87,9 @@ foreach inst [[block] getInsts] {
   }
 }
 
-# Drop the half-density strips in front of the macro pins. They only steer
-# global placement, and the legality check refuses the taps under them.
+# Drop the half-density strips in front of the macro pins and the band
+# caps. They only steer global placement, and the legality check refuses
+# the taps under them.
 foreach blockage [[block] getBlockages] {
   if {[$blockage getMaxDensity] < 100} {
     odb::dbBlockage_destroy $blockage

@@ -7,6 +7,12 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 source $flow_dir/config/design.tcl
 
+# Settings of the layout being built
+if {![info exists ::env(LAYOUT_SETTINGS)] || ![file exists $::env(LAYOUT_SETTINGS)]} {
+  error "LAYOUT_SETTINGS names no layout settings file"
+}
+source $::env(LAYOUT_SETTINGS)
+
 # Pin the thread count
 set_thread_count [expr {min($::env(FLOW_THREADS), 8)}]
 

@@ -38,7 +38,7 @@ export TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS TRACKS_TCL RC_TCL
 export CELL_GDS LAYER_MAP RCX_RULES FLOW_HOOKS
 
 # Inputs of each stage, hashed by content
-flow_common      = flow/common.tcl
+flow_common      = flow/common.tcl $(LAYOUT_SETTINGS)
 floorplan_inputs = flow/1_floorplan.tcl flow/config/floorplan.tcl flow/pins.tcl \
                    doc/interface.rst $(NETLIST) $(FLOW_SDC) $(AGED_SDC) $(FRESH_SDCS) \
                    $(wildcard constraints/*.tcl) $(flow_common) \
@@ -168,8 +168,8 @@ flow-final-reports: $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco.spef
 	@$(call own_check,7_eco,STAGE_DB= STAGE_DEF=$(FLOW_DIR)/7_eco.def,report_clock_wires)
 	@$(call own_check,7_eco,REPORT_CORNER=slow,report_transitions)
 	@$(call own_check,7_eco,REPORT_CORNER=fast,report_transitions)
-	@scripts/own_check.sh $(OWN_CHECKS) power_sources \
-	  scripts/check_power_sources.sh $(FLOW_DIR)/reports/power_sources.toml signoff/$(DESIGN_TOP).toml
+	@$(foreach config,$(SIGNOFF_GRADES),scripts/own_check.sh $(OWN_CHECKS) "power_sources $(config)" \
+	  scripts/check_power_sources.sh $(FLOW_DIR)/reports/power_sources.toml signoff/$(config).toml;)
 
 # Judge the own checks last, after the reports and pictures
 flow-own-checks: flow-final-reports flow-picture
@@ -221,3 +221,57 @@ flow-picture: $(FLOW_DIR)/reports/placement.png $(FLOW_DIR)/reports/layout.png \
 
 flow-clean:
 	rm -rf $(FLOW_DIR)
+
+# Release 2.0's stage DEFs against their recorded digests. The digest file
+# is written by 'make layout-digests' from a build that equals release 2.0.
+LAYOUT_DIGESTS ?= flow/layouts/$(LAYOUT).sha256
+LAYOUT_DIGEST_STAGES ?= 1_floorplan 2_power 3_scan 4_place 5_cts 6_route 6_final 7_eco
+.PHONY: check-layout-digest check-layout-digest-fails layout-digests
+check-layout-digest:
+	@scripts/check_layout_digest.sh $(LAYOUT_DIGESTS) $(FLOW_DIR)
+
+layout-digests:
+	@for stage in $(LAYOUT_DIGEST_STAGES); do \
+	  test -f $(FLOW_DIR)/$$stage.def || { echo "no $(FLOW_DIR)/$$stage.def"; exit 1; }; done
+	@{ echo "# Stage DEFs of layout $(LAYOUT), written by make layout-digests"; \
+	  cd $(FLOW_DIR) && sha256sum $(addsuffix .def,$(LAYOUT_DIGEST_STAGES)); } > $(LAYOUT_DIGESTS)
+	@cat $(LAYOUT_DIGESTS)
+
+# The digest check has to fail on a layout built with one setting changed,
+# here the floorplan and grid with the M9 straps moved by one track
+DIGEST_BAD_DIR ?= $(CHECKS_DIR)/digest_bad
+check-layout-digest-fails: $(NETLIST)
+	@rm -rf $(DIGEST_BAD_DIR) && mkdir -p $(DIGEST_BAD_DIR)/logs
+	@sed 's/^set m9_offset .*/&\nset m9_offset [expr {$$m9_offset + 0.08}]/' $(LAYOUT_SETTINGS) > $(DIGEST_BAD_DIR)/settings.tcl
+	@grep -c '^set m9_offset' $(DIGEST_BAD_DIR)/settings.tcl | grep -qx 2 || { echo "FAIL: no m9_offset setting to change"; exit 1; }
+	@for stage in 1_floorplan 2_power; do \
+	  FLOW_DIR=$(DIGEST_BAD_DIR) LAYOUT_SETTINGS=$(DIGEST_BAD_DIR)/settings.tcl \
+	    $(PNR) -exit flow/$$stage.tcl > $(DIGEST_BAD_DIR)/logs/$$stage.log 2>&1 \
+	    || { echo "FAIL: stage $$stage of the changed layout stopped"; tail -5 $(DIGEST_BAD_DIR)/logs/$$stage.log; exit 1; }; \
+	done
+	@grep -E '^[0-9a-f]{64} +(1_floorplan|2_power)\.def$$' $(LAYOUT_DIGESTS) > $(DIGEST_BAD_DIR)/digests.sha256 \
+	  || { echo "FAIL: $(LAYOUT_DIGESTS) lists no floorplan or grid DEF"; exit 1; }
+	@if scripts/check_layout_digest.sh $(DIGEST_BAD_DIR)/digests.sha256 $(DIGEST_BAD_DIR) > $(DIGEST_BAD_DIR)/check.log; then \
+	  cat $(DIGEST_BAD_DIR)/check.log; echo "FAIL: the digest check passed a layout with a changed setting"; exit 1; fi
+	@cat $(DIGEST_BAD_DIR)/check.log
+	@grep -q '^CHECK FAIL' $(DIGEST_BAD_DIR)/check.log
+	@grep -q '^digest: 1_floorplan.def equals' $(DIGEST_BAD_DIR)/check.log \
+	  || { echo "FAIL: the floorplan changed too, so the check was not shown to find the grid change alone"; exit 1; }
+	@echo "the digest check failed on the layout with its M9 straps moved, as it must"
+
+# The pin placement has to refuse a fill channel too narrow for two M7
+# tracks a pin, here 13.8 um
+PITCH_BAD_DIR ?= $(CHECKS_DIR)/pin_pitch_bad
+BAD_FILL_CHANNEL ?= 13.8
+.PHONY: check-pin-pitch-fails
+check-pin-pitch-fails: $(NETLIST)
+	@rm -rf $(PITCH_BAD_DIR) && mkdir -p $(PITCH_BAD_DIR)
+	@sed 's/^set fill_channel_width .*/set fill_channel_width $(BAD_FILL_CHANNEL)/' $(LAYOUT_SETTINGS) > $(PITCH_BAD_DIR)/settings.tcl
+	@grep -qx 'set fill_channel_width $(BAD_FILL_CHANNEL)' $(PITCH_BAD_DIR)/settings.tcl || { echo "FAIL: no fill channel setting to change"; exit 1; }
+	@if FLOW_DIR=$(PITCH_BAD_DIR) LAYOUT_SETTINGS=$(PITCH_BAD_DIR)/settings.tcl \
+	  $(PNR) -exit flow/1_floorplan.tcl > $(PITCH_BAD_DIR)/floorplan.log 2>&1; then \
+	  echo "FAIL: the floorplan placed the fill pins in a $(BAD_FILL_CHANNEL) um channel"; exit 1; fi
+	@grep -o 'pins do not fit on the [a-z]* edge.*' $(PITCH_BAD_DIR)/floorplan.log \
+	  || { echo "FAIL: the floorplan stopped, but not on the pin pitch"; tail -5 $(PITCH_BAD_DIR)/floorplan.log; exit 1; }
+	@grep -q 'M7 pins stand' $(PITCH_BAD_DIR)/floorplan.log || { echo "FAIL: the pitch check did not name M7"; exit 1; }
+	@echo "the pin placement refused a $(BAD_FILL_CHANNEL) um fill channel, as it must"

@@ -1,8 +1,6 @@
 # Hand-off views
 
-HANDOFF_DIR     ?= build/handoff
 HANDOFF_THREADS ?= 4
-VIEWS_DIR       ?= views
 # Mode constraints of the views, by grade: constraints/yampa_rob_1g for 1 GHz
 HANDOFF_CONSTRAINTS ?= constraints/$(DESIGN_TOP)
 
@@ -26,7 +24,7 @@ view_mode   = $(patsubst %_$(view_corner),%,$*)
 
 handoff_env = FLOW_THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_DB) \
               HANDOFF_SPEF=$(HANDOFF_SPEF)
-handoff_common = flow/handoff_common.tcl flow/common.tcl flow/config/design.tcl
+handoff_common = flow/handoff_common.tcl flow/common.tcl flow/config/design.tcl $(LAYOUT_SETTINGS)
 
 # Run one hand-off script into a log of its own
 define run_handoff
@@ -95,20 +93,23 @@ $(MODELS_CHECKED): $(HANDOFF_LIBS) flow/handoff_check.tcl
 	@mv $@.part $@
 	@tail -1 $@
 
-# Copy the built timing models into the repository, for sign-off to compare
-# with each later build. The LEF and the pin order in views/ are release
-# 1.2's, which every later release keeps so that the SoC drops it in, and
-# check-views-same holds each build to them byte for byte.
-views-update: $(MODELS_CHECKED)
+# Copy the built views into the repository, for sign-off to compare with
+# each later build. Release 2.0 copies only its timing models: its LEF and
+# pin order are release 1.2's, which every later release keeps so that the
+# SoC drops it in, and check-views-same holds each build to them byte for
+# byte. The derivative copies all of its views.
+VIEWS_UPDATE_yampa_rob   = $(HANDOFF_LIBS)
+VIEWS_UPDATE_yampa_rob_c = $(HANDOFF_LIBS) $(HANDOFF_LEF) $(HANDOFF_PINS)
+views-update: $(MODELS_CHECKED) $(VIEWS_UPDATE_$(LAYOUT))
 	@mkdir -p $(VIEWS_DIR)
-	cp $(HANDOFF_LIBS) $(VIEWS_DIR)/
+	cp $(VIEWS_UPDATE_$(LAYOUT)) $(VIEWS_DIR)/
 
 .PHONY: check-views-same check-views-same-fails
 check-views-same: $(HANDOFF_LEF) $(HANDOFF_PINS)
 	@scripts/check_same_views.sh $(VIEWS_DIR) $(HANDOFF_DIR) $(DESIGN_TOP)
 
 # The view check has to fail on a pin order with two pins swapped
-VIEWS_BAD_DIR ?= $(BUILD)/checks/views_bad
+VIEWS_BAD_DIR ?= $(CHECKS_DIR)/views_bad
 check-views-same-fails: $(HANDOFF_LEF) $(HANDOFF_PINS)
 	@rm -rf $(VIEWS_BAD_DIR) && mkdir -p $(VIEWS_BAD_DIR)
 	@cp $(HANDOFF_LEF) $(HANDOFF_PINS) $(VIEWS_BAD_DIR)/

@@ -113,17 +113,22 @@ proc put_pin {port edge layer position} {
   dict set ::placed_pins $port [list $edge $layer $position]
 }
 
-# Spread ports evenly from one position to another along an edge. On a
-# single layer, neighbours must stay at least two tracks apart.
+# Spread ports evenly from one position to another along an edge, taking
+# the layers in turn. Neighbours on one layer must stay at least two of
+# that layer's tracks apart.
 proc spread_pins {ports edge layers from to} {
   set count [llength $ports]
   if {$count == 0} {
     return
   }
   set step [expr {$count > 1 ? ($to - $from) / ($count - 1) : 0.0}]
-  set least [expr {2 * [lindex [track_grid [lindex $layers 0]] 1] / [llength $layers]}]
-  if {$count > 1 && abs($step) < $least} {
-    error "[llength $ports] pins do not fit on the $edge edge between $from and $to um"
+  foreach layer $layers {
+    set spacing [expr {abs($step) * [llength $layers]}]
+    set least [expr {2 * [lindex [track_grid $layer] 1]}]
+    if {$count > [lsearch -exact $layers $layer] + [llength $layers] && $spacing < $least} {
+      error [format "%d pins do not fit on the %s edge between %.3f and %.3f um: %s pins stand %.4f um apart, under two tracks (%.4f um)" \
+        $count $edge $from $to $layer $spacing $least]
+    }
   }
   set index 0
   foreach port $ports {

@@ -139,11 +139,17 @@ foreach group {inputs outputs all} {
 }
 
 # Compare the mean over all port registers with release 1.3's at this corner.
-# A missing figure fails, because the SoC's tree is balanced to it.
+# A missing figure fails, because the SoC's tree is balanced to it. A layout
+# whose settings give an empty figure has a latency of its own, which is
+# only reported.
 set corner $::env(REPORT_CORNER)
 set port_mean [dict get $port_means all]
 set arrival_failure ""
-if {[info exists port_arrival_$corner]} {
+set arrival_reported_only 0
+if {[info exists port_arrival_$corner] && [set port_arrival_$corner] eq ""} {
+  set comparison "no reference: this layout's clock latency is its own"
+  set arrival_reported_only 1
+} elseif {[info exists port_arrival_$corner]} {
   set reference [set port_arrival_$corner]
   set offset [expr {$port_mean - $reference}]
   set comparison [format "release 1.3 %.1f ps, offset %+.1f ps (limit %d ps)" \
@@ -154,7 +160,7 @@ if {[info exists port_arrival_$corner]} {
   }
 } else {
   set comparison "no release 1.3 figure for the $corner corner"
-  set arrival_failure "no release 1.3 port arrival for the $corner corner (port_arrival_$corner in flow/config/cts.tcl)"
+  set arrival_failure "no release 1.3 port arrival for the $corner corner (port_arrival_$corner in the layout settings)"
 }
 append port_table "$comparison\n"
 
@@ -200,12 +206,17 @@ set arrival_result [format "%s clock_arrival %s %s: mean %.1f ps over %d port re
 
 # Print the arrival result last, where the check runner shows it, but ahead
 # of a failed tree's, because check_result then ends the run
+if {$arrival_reported_only} {
+  set arrival_result "reported only: [string range $arrival_result 5 end]"
+} else {
+  set arrival_result "CHECK $arrival_result"
+}
 if {[llength $failures] > 0} {
-  puts "CHECK $arrival_result"
+  puts $arrival_result
 }
 check_result "clock_tree $name $::env(REPORT_CORNER)" [llength $failures] \
   "[join $figures {; }] (limits $skew_target and $insertion_target ps)"
-puts "CHECK $arrival_result"
+puts $arrival_result
 if {$arrival_failure ne ""} {
   exit 1
 }

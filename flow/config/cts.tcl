@@ -28,9 +28,3 @@ set macro_clock_offset 3.0
 set trunk_rule clock_trunk
 set trunk_width {M1:Pad *1}
 set trunk_spacing {M1:M4 *1 M5:M6 *2 M7:Pad *1}
-
-# Mean clock arrival at the clk port registers in release 1.3, in ps, which
-# the SoC's tree is balanced to. The clock tree report measured both on
-# release 1.3's routed layout in run 18.
-set port_arrival_slow 234.2
-set port_arrival_fast 138.8

@@ -16,13 +16,6 @@ set eco_clock_slew_margin 15
 set eco_data_slew_target 92
 set eco_sizing_rounds 2
 
-# Clock root after the tree. The tree built under a BUFx12f puts the mean
-# clock arrival at the port registers 4.7 ps ahead of release 1.3's at the
-# slow corner and 0.4 ps behind it at the fast one; a BUFx6f in its place
-# gives -0.4 and +0.9 ps (run 18). Built under a BUFx6f, the tree came out
-# 12.6 ps late, so the tree keeps its root and the ECO swaps it.
-set eco_clock_root_master BUFx6f_ASAP7_75t_L
-
 # Clock drivers are sized up this ladder where their sinks miss the clock
 # slew limit, since repair_design leaves clock nets alone.
 set eco_clock_ladder {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}

@@ -6,17 +6,6 @@ set signal_layers M2-M7
 set clock_trunk_layers M5-M6
 set layer_adjustment 0.25
 
-# Spread the cells to this density, without padding. At 0.62 with one
-# site on each side the wires grew long enough for 4,300 more repair
-# buffers. From 0.82 up, repair and hold cells filled some regions to 99%,
-# and the buffers that routing and the ECO put in there found no site near
-# their drivers.
-set place_density 0.78
-set place_padding 0
-
-# Leave the last 3% of the rows to the clock tree and hold repair
-set repair_max_utilization 72
-
 # Buffers and inverters that placement repair may not add. With the small
 # sizes it built trees of about six loads a buffer under the 100 ps limit,
 # and the large ones need fewer cells for a tree.
@@ -52,18 +41,8 @@ set spare_tie_high_masters {NOR2xp33_ASAP7_75t_L NOR4xp25_ASAP7_75t_L OAI22xp5_A
 set spare_tie_high TIEHIx1_ASAP7_75t_L
 set spare_tie_low TIELOx1_ASAP7_75t_L
 
-# Spare grid by region: name, box x0 y0 x1 y1 and pitch x y, in um. The
-# counters and registers of u_csr fill the north of the logic band, so it
-# gets four groups within 8 um of any of them. The west band holds most of
-# the registers at 150 to 340 flops per 400 um2 and gets a 23 by 22.5 um
-# grid. The rest of the logic band and the east band, with its fill
-# channel, get a coarser one.
-set spare_regions {
-  csr        128.9 108.0 149.9 135.8  10.5 13.9
-  logic_band 128.9   1.1 149.9 108.0  21.0 35.6
-  east_band  162.6   1.1 190.7 135.8  28.1 44.9
-  west_band    1.1   1.1 116.2 135.8  23.0 22.5
-}
+# Each layout's settings give the spare grid. A group goes to the nearest
+# free place within this reach of its grid point.
 set spare_reach 4.0
 set spare_macro_clearance 2.16
 set spare_max_cells 500

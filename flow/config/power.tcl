@@ -6,16 +6,12 @@ set rail_width 0.018
 # M5 straps run over rows and macros. A macro's supply pins are M4 stripes
 # across its whole width, so every M5 strap over it lands on them.
 set m5_width 0.12
-set m5_pitch 4.32
-set m5_offset 0.72
 
 # M6 straps run over the rows and stop at the macro halos. They climb to M9
 # in the middle of the gaps between M8 straps, because M8 keeps one micron
 # from its wide straps. The stacks keep to four columns of cuts, so that
 # their M7 pads leave most M7 tracks through.
 set m6_width 0.576
-set m6_pitch 10.8
-set m6_offset 5.4
 set m6_stack_columns 4
 
 # Over a macro the M5 straps are wider and climb straight to M8. Their
@@ -32,17 +28,10 @@ set macro_stack_rows 4
 # the macros alone dropped 10.5 mV, with five 13.4 mV.
 set macro_stack_columns 5
 
-# Main mesh, block pins on M9. The M9 pitch is a quarter of the bump pitch,
-# so that every bump of either rail sits alike over its straps, and the
-# offset puts two straps of the bump's rail under each 16 um pad, 2.5 um and
-# 7.5 um from its centre. At 10.8 um a VDD pad met two straps and a VSS pad
-# one, and VSS dropped the more.
+# Main mesh, block pins on M9. Each layout's settings give the pitches and
+# offsets of the straps.
 set m8_width 2.0
-set m8_pitch 10.8
-set m8_offset 2.7
 set m9_width 2.0
-set m9_pitch 10.0
-set m9_offset 7.32
 
 # Via arrays above M5 keep their cuts apart for the deck's V6 to V8 spacing
 set upper_cut_pitch 0.114

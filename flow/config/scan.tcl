@@ -11,9 +11,6 @@ set chain_clocks {clk {0 14} pclk {15 15}}
 # its own second stage follows it in the chain.
 set sync_first_stage_pattern {u_\w*sync\W+first_stage}
 
-# Density of the first, rough placement that the chains are ordered by
-set scan_place_density 0.6
-
 # Scan enable tree: leaf groups of at most 24 pins, 12 buffers a branch,
 # strong buffers above the leaves and at the pin
 set scan_enable_buffer BUFx4_ASAP7_75t_L
