@@ -1,7 +1,7 @@
 # Scan shift, four-state and timing model checks
 
 NETLIST_FINAL ?= $(FLOW_DIR)/7_eco.v
-SCAN_CHAINS   ?= build/flow/scan_chains.txt
+SCAN_CHAINS   ?= $(FLOW_DIR)/scan_chains.txt
 CHECKS_DIR    ?= $(BUILD)/checks
 CHECK_THREADS ?= 4
 CHECK_SEED    ?= 1
@@ -22,7 +22,7 @@ xcheck:
 # Timing models of the hand-off against the routed block. A view is
 # MODE_CORNER, and each is read at its own corner with its mode's
 # constraints and the hand-off's parasitics, as the model was written.
-MODEL_DIR    ?= build/handoff
+MODEL_DIR    ?= $(HANDOFF_DIR)
 MODEL_VIEWS  ?= func_slow func_aged_slow func_fast func_aged_fast
 MODEL_DB     ?= $(FLOW_DIR)/7_eco.odb
 MODEL_SPEF   ?= $(MODEL_DIR)/$(DESIGN_TOP).spef
@@ -107,3 +107,65 @@ check-clock-arrival-fails:
 	  grep -q '^CHECK FAIL clock_arrival' $$log || { echo "FAIL: the report failed at $$corner, but not on the arrival"; exit 1; }; \
 	done
 	@echo "the arrival comparison failed on the layout with a delayed clock root, as it must"
+
+# Distance from every register to its nearest spare group, on the final
+# layout. The result line goes to SPARE_DISTANCE_RESULTS, which may be
+# another list of own checks, so the last line alone is judged.
+SPARE_DISTANCE_LIMIT   ?= 20
+SPARE_DISTANCE_RESULTS ?= $(CHECKS_DIR)/spare_distance/own_checks.txt
+.PHONY: check-spare-distance check-spare-distance-fails
+check-spare-distance:
+	@mkdir -p $(dir $(SPARE_DISTANCE_RESULTS))
+	@scripts/own_check.sh $(SPARE_DISTANCE_RESULTS) spare_distance \
+	  env STAGE_DB=$(FLOW_DIR)/7_eco.odb SPARE_DISTANCE_LIMIT=$(SPARE_DISTANCE_LIMIT) FLOW_THREADS=$(CHECK_THREADS) \
+	  $(PNR) -exit scripts/report_spare_distance.tcl
+	@tail -1 $(SPARE_DISTANCE_RESULTS) | grep -q '^PASS'
+
+# The distance check has to fail on the final layout with spare groups
+# taken out: those in SPARE_GROUPS_REMOVE, or else the SPARE_REMOVE_COUNT
+# groups nearest SPARE_REMOVE_POINT (x y in um, empty for the core centre)
+SPARE_DISTANCE_BAD_DIR ?= $(CHECKS_DIR)/spare_distance_bad
+SPARE_GROUPS_REMOVE    ?=
+SPARE_REMOVE_POINT     ?=
+SPARE_REMOVE_COUNT     ?= 4
+check-spare-distance-fails:
+	@mkdir -p $(SPARE_DISTANCE_BAD_DIR)/reports
+	@STAGE_DB=$(FLOW_DIR)/7_eco.odb BAD_DB=$(SPARE_DISTANCE_BAD_DIR)/spares_removed.odb \
+	  SPARE_GROUPS_REMOVE="$(SPARE_GROUPS_REMOVE)" SPARE_REMOVE_POINT="$(SPARE_REMOVE_POINT)" \
+	  SPARE_REMOVE_COUNT=$(SPARE_REMOVE_COUNT) \
+	  $(PNR) -exit scripts/remove_spare_groups.tcl > $(SPARE_DISTANCE_BAD_DIR)/remove.log 2>&1 || { tail -5 $(SPARE_DISTANCE_BAD_DIR)/remove.log; exit 1; }
+	@grep -E '^(groups nearest|removed)' $(SPARE_DISTANCE_BAD_DIR)/remove.log
+	@if env FLOW_DIR=$(SPARE_DISTANCE_BAD_DIR) STAGE_DB=$(SPARE_DISTANCE_BAD_DIR)/spares_removed.odb \
+	  SPARE_DISTANCE_LIMIT=$(SPARE_DISTANCE_LIMIT) FLOW_THREADS=$(CHECK_THREADS) \
+	  $(PNR) -exit scripts/report_spare_distance.tcl > $(SPARE_DISTANCE_BAD_DIR)/report.log 2>&1; then \
+	  echo "FAIL: the spare distance check passed the layout with spare groups taken out"; exit 1; fi
+	@grep -E '^CHECK (PASS|FAIL)' $(SPARE_DISTANCE_BAD_DIR)/report.log || { echo "FAIL: the spare distance check stopped without a result"; tail -5 $(SPARE_DISTANCE_BAD_DIR)/report.log; exit 1; }
+	@grep -q '^CHECK FAIL' $(SPARE_DISTANCE_BAD_DIR)/report.log
+	@echo "the spare distance check failed on the layout with spare groups taken out, as it must"
+
+# A derivative's pin order against release 2.0's: the same edge, order,
+# interface, lane and port in every row, at any position and layer
+PIN_REFERENCE ?= views/yampa_rob_pins.csv
+PIN_CANDIDATE ?=
+PIN_BAD_DIR   ?= $(CHECKS_DIR)/pins_bad
+.PHONY: check-pin-sequence check-pin-sequence-fails
+check-pin-sequence:
+	@test -n "$(PIN_CANDIDATE)" || { echo "FAIL: no pin order to check, give PIN_CANDIDATE=file"; exit 1; }
+	@scripts/check_pin_sequence.py $(PIN_REFERENCE) $(PIN_CANDIDATE)
+
+# The sequence check has to fail on the candidate with the ports of its
+# first two rows swapped, their positions kept
+check-pin-sequence-fails:
+	@test -n "$(PIN_CANDIDATE)" || { echo "FAIL: no pin order to check, give PIN_CANDIDATE=file"; exit 1; }
+	@mkdir -p $(PIN_BAD_DIR)
+	@python3 -c 'import sys; rows = open(sys.argv[1]).read().splitlines(); \
+	  first, second = rows[1].split(","), rows[2].split(","); \
+	  first[0] == second[0] and first[6] != second[6] or sys.exit("the first two pins are not two ports of one edge"); \
+	  first[4:7], second[4:7] = second[4:7], first[4:7]; rows[1:3] = [",".join(first), ",".join(second)]; \
+	  open(sys.argv[2], "w").write("\n".join(rows) + "\n"); print("swapped", first[6], "and", second[6], "on", first[0])' \
+	  $(PIN_CANDIDATE) $(PIN_BAD_DIR)/pins_swapped.csv
+	@if scripts/check_pin_sequence.py $(PIN_REFERENCE) $(PIN_BAD_DIR)/pins_swapped.csv > $(PIN_BAD_DIR)/check.log 2>&1; then \
+	  cat $(PIN_BAD_DIR)/check.log; echo "FAIL: the pin sequence check passed two swapped ports"; exit 1; fi
+	@cat $(PIN_BAD_DIR)/check.log
+	@grep -q '^CHECK FAIL pin_sequence' $(PIN_BAD_DIR)/check.log || { echo "FAIL: the pin sequence check stopped without a result"; exit 1; }
+	@echo "the pin sequence check failed on two swapped ports, as it must"
