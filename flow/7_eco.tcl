@@ -142,6 +142,7 @@ foreach inst [[block] getInsts] {
   }
 }
 set repeaters 0
+set repeater_feeds {}
 foreach name [dict keys $long_nets] {
   set net [[block] findNet [string map {\\ {}} $name]]
   set driver ""
@@ -229,8 +230,33 @@ foreach name [dict keys $long_nets] {
     }
     puts [format "clock repeater %d beside %s on %s at %.1f %.1f, before %s" $repeaters \
       [$driver_inst getName] [$feed getName] $x $y $pins]
+    lappend repeater_feeds [$feed getName]
     incr repeaters
   }
+}
+
+# A repeater loads its driver's input net. Size up the driver of each such
+# net whose sinks now miss the clock limit: the derivative's first repeater
+# left 71.2 ps at its own input (run 21).
+foreach name [lsort -unique $repeater_feeds] {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  if {$worst <= $clock_target} {
+    puts [format "clock feed %s: %.1f ps at its sinks, within %.1f ps" $name $worst $clock_target]
+    continue
+  }
+  set driver [get_cells -of_objects [lindex [get_pins -of_objects [get_nets $name] -filter "direction == output"] 0]]
+  set master [get_property $driver ref_name]
+  set step [lsearch -exact $eco_clock_ladder $master]
+  if {$step < 0 || $step == [llength $eco_clock_ladder] - 1} {
+    puts [format "clock feed %s: %.1f ps, and its driver, a %s, has no larger size on the ladder" $name $worst $master]
+    continue
+  }
+  set larger [lindex $eco_clock_ladder [expr {$step + 1}]]
+  replace_cell [get_full_name $driver] $larger
+  puts [format "clock feed %s: %.1f ps, driver %s from %s to %s" $name $worst [get_full_name $driver] $master $larger]
 }
 
 # Hold the new trunk nets to their layers and rule too
@@ -277,8 +303,10 @@ timing_summary "hold under [file tail $::env(AGED_SDC)], fast role"
 # Repair the slews of the nets that hold buffers lengthened
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 
-# Size up the drivers of the data nets that stay over the transition
-# target, at the slow corner, or give the largest size the SLVT twin. This
+# Size up the drivers of the data nets and output ports that stay over the
+# transition target, at the slow corner, or give the largest size the SLVT
+# twin. The timer names a port by the port alone, which the sizing skipped
+# until the derivative put 95.4 ps on an output (runs/21). This
 # adds no cell, where a buffer in full rows was moved away from its driver
 # and left a string of buffers behind it. Scan flops may take a larger scan
 # flop here, as in placement.
@@ -325,6 +353,9 @@ for {set round 0} {$round < $eco_sizing_rounds} {incr round} {
     if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+} $line -> pin limit slew] && $limit > $eco_clock_slew} {
       set load [get_pins -quiet $pin]
       if {$load eq ""} {
+        set load [get_ports -quiet $pin]
+      }
+      if {$load eq ""} {
         continue
       }
       set driver [get_pins -quiet -of_objects [get_nets -of_objects $load] -filter "direction == output"]
@@ -354,6 +385,25 @@ for {set round 0} {$round < $eco_sizing_rounds} {incr round} {
     break
   }
 }
+set_max_transition $eco_data_slew [current_design]
+
+# Repair hold once more under each mode at the fast role. A larger flop
+# loads its clock leaf, so the registers on that leaf capture later and
+# their short paths lose hold: 9.1 ps fell to 5.1 ps on a scan hop of the
+# derivative after the sizing (run 21).
+set ::env(TIMING_ROLE) fast
+foreach sdc [concat $::env(FRESH_SDCS) $::env(AGED_SDC)] {
+  read_constraints 1 $sdc
+  repair_timing -hold -hold_margin $eco_mode_hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
+  timing_summary "hold after the sizing under [file tail $sdc], fast role"
+}
+
+# Return to the constraints of the sizing, which the routing below starts
+# from: the global router weighs nets by the timing in force
+set ::env(TIMING_ROLE) slow
+read_constraints 1
+unset_case_analysis [get_ports scan_en]
+set_max_transition -clock_path $eco_clock_slew [all_clocks]
 set_max_transition $eco_data_slew [current_design]
 
 # Sort the cells into unchanged and new or resized
