@@ -126,8 +126,8 @@ synth: $(SYNTH_NETLIST)
 # Record the settings, so that a change of them synthesizes again
 $(SYNTH_DIR)/settings.txt: FORCE
 	@mkdir -p $(@D)
-	@echo "RESULT_CACHE_ENTRIES=$(RESULT_CACHE_ENTRIES) VT=$(SYNTH_VT) LEAK=$(SYNTH_LEAK_PRICE)" > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@echo "RESULT_CACHE_ENTRIES=$(RESULT_CACHE_ENTRIES) VT=$(SYNTH_VT) LEAK=$(SYNTH_LEAK_PRICE)" > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm -f $@.$$$$; else mv -f $@.$$$$ $@; fi
 
 $(SYNTH_NETLIST): $(RTL_FILES) design.json tools/synth.tcl $(SYNTH_SDC) $(SDC_PARTS) \
                   $(SYNTH_DIR)/settings.txt | $(KIT_STAMP)

@@ -136,8 +136,8 @@ reason = "held while the request or acknowledge is high, and read on the far sid
 # pad. Copy them again when the grid or outline changes; the flow's own
 # power_sources check compares the two.
 [power]
-sources.VDD = []
-sources.VSS = []
+sources.VDD = [["M9", 21.080, 16.585], ["M9", 21.080, 18.585], ["M9", 21.080, 20.585], ["M9", 21.080, 22.585], ["M9", 21.080, 24.585], ["M9", 21.080, 26.585], ["M9", 21.080, 28.585], ["M9", 21.080, 30.585], ["M9", 11.080, 16.585], ["M9", 11.080, 18.585], ["M9", 11.080, 20.585], ["M9", 11.080, 22.585], ["M9", 11.080, 24.585], ["M9", 11.080, 26.585], ["M9", 11.080, 28.585], ["M9", 11.080, 30.585], ["M9", 61.080, 16.585], ["M9", 61.080, 18.585], ["M9", 61.080, 20.585], ["M9", 61.080, 22.585], ["M9", 61.080, 24.585], ["M9", 61.080, 26.585], ["M9", 61.080, 28.585], ["M9", 61.080, 30.585], ["M9", 51.080, 16.585], ["M9", 51.080, 18.585], ["M9", 51.080, 20.585], ["M9", 51.080, 22.585], ["M9", 51.080, 24.585], ["M9", 51.080, 26.585], ["M9", 51.080, 28.585], ["M9", 51.080, 30.585], ["M9", 101.080, 16.585], ["M9", 101.080, 18.585], ["M9", 101.080, 20.585], ["M9", 101.080, 22.585], ["M9", 101.080, 24.585], ["M9", 101.080, 26.585], ["M9", 101.080, 28.585], ["M9", 101.080, 30.585], ["M9", 91.080, 16.585], ["M9", 91.080, 18.585], ["M9", 91.080, 20.585], ["M9", 91.080, 22.585], ["M9", 91.080, 24.585], ["M9", 91.080, 26.585], ["M9", 91.080, 28.585], ["M9", 91.080, 30.585], ["M9", 141.080, 16.585], ["M9", 141.080, 18.585], ["M9", 141.080, 20.585], ["M9", 141.080, 22.585], ["M9", 141.080, 24.585], ["M9", 141.080, 26.585], ["M9", 141.080, 28.585], ["M9", 141.080, 30.585], ["M9", 131.080, 16.585], ["M9", 131.080, 18.585], ["M9", 131.080, 20.585], ["M9", 131.080, 22.585], ["M9", 131.080, 24.585], ["M9", 131.080, 26.585], ["M9", 131.080, 28.585], ["M9", 131.080, 30.585], ["M9", 41.080, 56.585], ["M9", 41.080, 58.585], ["M9", 41.080, 60.585], ["M9", 41.080, 62.585], ["M9", 41.080, 64.585], ["M9", 41.080, 66.585], ["M9", 41.080, 68.585], ["M9", 41.080, 70.585], ["M9", 31.080, 56.585], ["M9", 31.080, 58.585], ["M9", 31.080, 60.585], ["M9", 31.080, 62.585], ["M9", 31.080, 64.585], ["M9", 31.080, 66.585], ["M9", 31.080, 68.585], ["M9", 31.080, 70.585], ["M9", 81.080, 56.585], ["M9", 81.080, 58.585], ["M9", 81.080, 60.585], ["M9", 81.080, 62.585], ["M9", 81.080, 64.585], ["M9", 81.080, 66.585], ["M9", 81.080, 68.585], ["M9", 81.080, 70.585], ["M9", 71.080, 56.585], ["M9", 71.080, 58.585], ["M9", 71.080, 60.585], ["M9", 71.080, 62.585], ["M9", 71.080, 64.585], ["M9", 71.080, 66.585], ["M9", 71.080, 68.585], ["M9", 71.080, 70.585], ["M9", 121.080, 56.585], ["M9", 121.080, 58.585], ["M9", 121.080, 60.585], ["M9", 121.080, 62.585], ["M9", 121.080, 64.585], ["M9", 121.080, 66.585], ["M9", 121.080, 68.585], ["M9", 121.080, 70.585], ["M9", 111.080, 56.585], ["M9", 111.080, 58.585], ["M9", 111.080, 60.585], ["M9", 111.080, 62.585], ["M9", 111.080, 64.585], ["M9", 111.080, 66.585], ["M9", 111.080, 68.585], ["M9", 111.080, 70.585], ["M9", 161.080, 56.585], ["M9", 161.080, 58.585], ["M9", 161.080, 60.585], ["M9", 161.080, 62.585], ["M9", 161.080, 64.585], ["M9", 161.080, 66.585], ["M9", 161.080, 68.585], ["M9", 161.080, 70.585], ["M9", 151.080, 56.585], ["M9", 151.080, 58.585], ["M9", 151.080, 60.585], ["M9", 151.080, 62.585], ["M9", 151.080, 64.585], ["M9", 151.080, 66.585], ["M9", 151.080, 68.585], ["M9", 151.080, 70.585], ["M9", 21.080, 96.585], ["M9", 21.080, 98.585], ["M9", 21.080, 100.585], ["M9", 21.080, 102.585], ["M9", 21.080, 104.585], ["M9", 21.080, 106.585], ["M9", 21.080, 108.585], ["M9", 21.080, 110.585], ["M9", 11.080, 96.585], ["M9", 11.080, 98.585], ["M9", 11.080, 100.585], ["M9", 11.080, 102.585], ["M9", 11.080, 104.585], ["M9", 11.080, 106.585], ["M9", 11.080, 108.585], ["M9", 11.080, 110.585], ["M9", 61.080, 96.585], ["M9", 61.080, 98.585], ["M9", 61.080, 100.585], ["M9", 61.080, 102.585], ["M9", 61.080, 104.585], ["M9", 61.080, 106.585], ["M9", 61.080, 108.585], ["M9", 61.080, 110.585], ["M9", 51.080, 96.585], ["M9", 51.080, 98.585], ["M9", 51.080, 100.585], ["M9", 51.080, 102.585], ["M9", 51.080, 104.585], ["M9", 51.080, 106.585], ["M9", 51.080, 108.585], ["M9", 51.080, 110.585], ["M9", 101.080, 96.585], ["M9", 101.080, 98.585], ["M9", 101.080, 100.585], ["M9", 101.080, 102.585], ["M9", 101.080, 104.585], ["M9", 101.080, 106.585], ["M9", 101.080, 108.585], ["M9", 101.080, 110.585], ["M9", 91.080, 96.585], ["M9", 91.080, 98.585], ["M9", 91.080, 100.585], ["M9", 91.080, 102.585], ["M9", 91.080, 104.585], ["M9", 91.080, 106.585], ["M9", 91.080, 108.585], ["M9", 91.080, 110.585], ["M9", 141.080, 96.585], ["M9", 141.080, 98.585], ["M9", 141.080, 100.585], ["M9", 141.080, 102.585], ["M9", 141.080, 104.585], ["M9", 141.080, 106.585], ["M9", 141.080, 108.585], ["M9", 141.080, 110.585], ["M9", 131.080, 96.585], ["M9", 131.080, 98.585], ["M9", 131.080, 100.585], ["M9", 131.080, 102.585], ["M9", 131.080, 104.585], ["M9", 131.080, 106.585], ["M9", 131.080, 108.585], ["M9", 131.080, 110.585]]
+sources.VSS = [["M9", 46.080, 16.585], ["M9", 46.080, 18.585], ["M9", 46.080, 20.585], ["M9", 46.080, 22.585], ["M9", 46.080, 24.585], ["M9", 46.080, 26.585], ["M9", 46.080, 28.585], ["M9", 46.080, 30.585], ["M9", 36.080, 16.585], ["M9", 36.080, 18.585], ["M9", 36.080, 20.585], ["M9", 36.080, 22.585], ["M9", 36.080, 24.585], ["M9", 36.080, 26.585], ["M9", 36.080, 28.585], ["M9", 36.080, 30.585], ["M9", 86.080, 16.585], ["M9", 86.080, 18.585], ["M9", 86.080, 20.585], ["M9", 86.080, 22.585], ["M9", 86.080, 24.585], ["M9", 86.080, 26.585], ["M9", 86.080, 28.585], ["M9", 86.080, 30.585], ["M9", 76.080, 16.585], ["M9", 76.080, 18.585], ["M9", 76.080, 20.585], ["M9", 76.080, 22.585], ["M9", 76.080, 24.585], ["M9", 76.080, 26.585], ["M9", 76.080, 28.585], ["M9", 76.080, 30.585], ["M9", 126.080, 16.585], ["M9", 126.080, 18.585], ["M9", 126.080, 20.585], ["M9", 126.080, 22.585], ["M9", 126.080, 24.585], ["M9", 126.080, 26.585], ["M9", 126.080, 28.585], ["M9", 126.080, 30.585], ["M9", 116.080, 16.585], ["M9", 116.080, 18.585], ["M9", 116.080, 20.585], ["M9", 116.080, 22.585], ["M9", 116.080, 24.585], ["M9", 116.080, 26.585], ["M9", 116.080, 28.585], ["M9", 116.080, 30.585], ["M9", 166.080, 16.585], ["M9", 166.080, 18.585], ["M9", 166.080, 20.585], ["M9", 166.080, 22.585], ["M9", 166.080, 24.585], ["M9", 166.080, 26.585], ["M9", 166.080, 28.585], ["M9", 166.080, 30.585], ["M9", 156.080, 16.585], ["M9", 156.080, 18.585], ["M9", 156.080, 20.585], ["M9", 156.080, 22.585], ["M9", 156.080, 24.585], ["M9", 156.080, 26.585], ["M9", 156.080, 28.585], ["M9", 156.080, 30.585], ["M9", 26.080, 56.585], ["M9", 26.080, 58.585], ["M9", 26.080, 60.585], ["M9", 26.080, 62.585], ["M9", 26.080, 64.585], ["M9", 26.080, 66.585], ["M9", 26.080, 68.585], ["M9", 26.080, 70.585], ["M9", 16.080, 56.585], ["M9", 16.080, 58.585], ["M9", 16.080, 60.585], ["M9", 16.080, 62.585], ["M9", 16.080, 64.585], ["M9", 16.080, 66.585], ["M9", 16.080, 68.585], ["M9", 16.080, 70.585], ["M9", 66.080, 56.585], ["M9", 66.080, 58.585], ["M9", 66.080, 60.585], ["M9", 66.080, 62.585], ["M9", 66.080, 64.585], ["M9", 66.080, 66.585], ["M9", 66.080, 68.585], ["M9", 66.080, 70.585], ["M9", 56.080, 56.585], ["M9", 56.080, 58.585], ["M9", 56.080, 60.585], ["M9", 56.080, 62.585], ["M9", 56.080, 64.585], ["M9", 56.080, 66.585], ["M9", 56.080, 68.585], ["M9", 56.080, 70.585], ["M9", 106.080, 56.585], ["M9", 106.080, 58.585], ["M9", 106.080, 60.585], ["M9", 106.080, 62.585], ["M9", 106.080, 64.585], ["M9", 106.080, 66.585], ["M9", 106.080, 68.585], ["M9", 106.080, 70.585], ["M9", 96.080, 56.585], ["M9", 96.080, 58.585], ["M9", 96.080, 60.585], ["M9", 96.080, 62.585], ["M9", 96.080, 64.585], ["M9", 96.080, 66.585], ["M9", 96.080, 68.585], ["M9", 96.080, 70.585], ["M9", 146.080, 56.585], ["M9", 146.080, 58.585], ["M9", 146.080, 60.585], ["M9", 146.080, 62.585], ["M9", 146.080, 64.585], ["M9", 146.080, 66.585], ["M9", 146.080, 68.585], ["M9", 146.080, 70.585], ["M9", 136.080, 56.585], ["M9", 136.080, 58.585], ["M9", 136.080, 60.585], ["M9", 136.080, 62.585], ["M9", 136.080, 64.585], ["M9", 136.080, 66.585], ["M9", 136.080, 68.585], ["M9", 136.080, 70.585], ["M9", 46.080, 96.585], ["M9", 46.080, 98.585], ["M9", 46.080, 100.585], ["M9", 46.080, 102.585], ["M9", 46.080, 104.585], ["M9", 46.080, 106.585], ["M9", 46.080, 108.585], ["M9", 46.080, 110.585], ["M9", 36.080, 96.585], ["M9", 36.080, 98.585], ["M9", 36.080, 100.585], ["M9", 36.080, 102.585], ["M9", 36.080, 104.585], ["M9", 36.080, 106.585], ["M9", 36.080, 108.585], ["M9", 36.080, 110.585], ["M9", 86.080, 96.585], ["M9", 86.080, 98.585], ["M9", 86.080, 100.585], ["M9", 86.080, 102.585], ["M9", 86.080, 104.585], ["M9", 86.080, 106.585], ["M9", 86.080, 108.585], ["M9", 86.080, 110.585], ["M9", 76.080, 96.585], ["M9", 76.080, 98.585], ["M9", 76.080, 100.585], ["M9", 76.080, 102.585], ["M9", 76.080, 104.585], ["M9", 76.080, 106.585], ["M9", 76.080, 108.585], ["M9", 76.080, 110.585], ["M9", 126.080, 96.585], ["M9", 126.080, 98.585], ["M9", 126.080, 100.585], ["M9", 126.080, 102.585], ["M9", 126.080, 104.585], ["M9", 126.080, 106.585], ["M9", 126.080, 108.585], ["M9", 126.080, 110.585], ["M9", 116.080, 96.585], ["M9", 116.080, 98.585], ["M9", 116.080, 100.585], ["M9", 116.080, 102.585], ["M9", 116.080, 104.585], ["M9", 116.080, 106.585], ["M9", 116.080, 108.585], ["M9", 116.080, 110.585], ["M9", 166.080, 96.585], ["M9", 166.080, 98.585], ["M9", 166.080, 100.585], ["M9", 166.080, 102.585], ["M9", 166.080, 104.585], ["M9", 166.080, 106.585], ["M9", 166.080, 108.585], ["M9", 166.080, 110.585], ["M9", 156.080, 96.585], ["M9", 156.080, 98.585], ["M9", 156.080, 100.585], ["M9", 156.080, 102.585], ["M9", 156.080, 104.585], ["M9", 156.080, 106.585], ["M9", 156.080, 108.585], ["M9", 156.080, 110.585]]
 
 # Hand-off views kept in views/yampa_rob_c/ by 'make views-update LAYOUT=yampa_rob_c', against those that
 # 'make handoff' builds from the final layout

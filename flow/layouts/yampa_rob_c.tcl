@@ -10,12 +10,13 @@ set frozen_core {175.014 125.01}
 # Bands from west to east, in microns. The columns keep release 2.0's
 # pitch, from the grid point nearest the centred position, so that column A
 # keeps its M6 crossing budget. The east band holds little beside the fill
-# channel (10% of its rows in release 2.0), so it gives 9.5 um of release
-# 2.0's width and the west band the rest: with 6 um from the east band the
-# west band spilled 750 um2 of cells into the logic band, and the nets
-# across column A overflowed its free M6 tracks (runs/21).
-set east_band_width 20.784
-set middle_band_width 25.056
+# channel (10% of its rows in release 2.0), so it gives 9.9 um of release
+# 2.0's width, and the logic band, half full in release 2.0, gives 2 um.
+# With 6 um from the east band alone, the west band spilled 750 um2 of
+# cells across column A, and its nets overflowed the column's free M6
+# tracks (run 21).
+set east_band_width 20.352
+set middle_band_width 23.0
 set macro_pitch_y 30.24
 set macro_column_y0 4.32
 set destination_offset_x 30.24
@@ -26,14 +27,14 @@ set destination_offset_x 30.24
 set fill_channel_width 18.6
 set fill_fence_density 0.3
 
-# Density plan. Global placement keeps release 2.0's density, and caps the
-# logic band at 60% and the east band at 25% of their rows. Release 2.0's
-# cells need 81% of the west band's rows, so about 2% of them must cross
-# column A into the logic band. Uncapped, placement moved 750 um2 there and
-# into the east band, and 1,819 to 1,922 nets crossed column A against its
-# 1,573 free M6 tracks. Capped at 50%, 1,565 nets crossed it, but the west
-# band filled 81% of its rows (runs/21).
-set place_density 0.70
+# Density plan. Release 2.0's cells need 77% of the west band's rows, so
+# little of them must cross column A into the logic band. During global
+# placement the logic band is capped at 60% and the east band at 25% of
+# their rows: uncapped, 750 to 1,000 um2 crossed, and 1,819 to 1,922 nets
+# crossed column A against its 1,573 free M6 tracks. Placement repair adds
+# more buffers the lower the density, and at 0.70 to 0.72 the placed count
+# passed the ceiling (run 21).
+set place_density 0.76
 set place_padding 0
 set band_max_density {logic 60 east 25}
 set scan_place_density 0.65
@@ -56,15 +57,15 @@ set m9_offset 5.0
 # is split around the destination macro and its pin strip, and the fill
 # fence has one group just above and one just below it.
 set spare_regions {
-  west_south    1.1   1.1 113.0  94.8  18.65 31.2
+  west_south    1.1   1.1 115.6  94.8  19.1  31.2
   west_corner   1.1  94.8  23.5 126.0  22.4  31.2
-  west_north   41.6  94.8 113.0 126.0  17.85 31.2
-  csr         123.7  98.1 144.7 126.0  10.5  13.9
-  logic_band  123.7   0.0 144.7  98.1  21.0  19.6
-  east_south  157.4   0.0 176.1  51.9  18.7  25.95
-  fence_south 157.4  51.9 176.1  53.4  18.7  30.0
-  fence_north 157.4  73.0 176.1  74.5  18.7  30.0
-  east_north  157.4  74.5 176.1 126.0  18.7  25.75
+  west_north   41.6  94.8 115.6 126.0  18.5  31.2
+  csr         126.3  98.1 145.1 126.0   9.4  13.9
+  logic_band  126.3   0.0 145.1  98.1  18.8  19.6
+  east_south  157.9   0.0 176.1  51.9  18.2  25.95
+  fence_south 157.9  51.9 176.1  53.4  18.2  30.0
+  fence_north 157.9  73.0 176.1  74.5  18.2  30.0
+  east_north  157.9  74.5 176.1 126.0  18.2  25.75
 }
 
 # The derivative's clock latency is its own: no reference arrival, and the
