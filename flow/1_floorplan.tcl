@@ -181,12 +181,27 @@ dict for {base edge} $edges {
 
 # Place the core clock at mid height on the west edge, on the trunk's layer
 check_edges $edges clk west
-put_pin clk west $clock_pin_layer [expr {($core_y0 + $core_y1) / 2.0}]
+if {$clock_pin_between eq ""} {
+  put_pin clk west $clock_pin_layer [expr {($core_y0 + $core_y1) / 2.0}]
+}
 
 # Place the west and east ports top down in the order of the table
 set west_ports [ports_named [lsearch -all -inline -not -exact [dict get $side_bases west] clk]]
 spread_pins $west_ports west [dict get $edge_layers west] \
   [expr {$die_y1 - $pin_margin}] [expr {$die_y0 + $pin_margin}]
+
+# Or place it on the track of its layer nearest the midpoint of the two
+# ports that it stands between in release 2.0's order
+if {$clock_pin_between ne ""} {
+  set around [lmap port $clock_pin_between {lindex [dict get $placed_pins $port] 2}]
+  set low [tcl::mathfunc::min {*}$around]
+  set high [tcl::mathfunc::max {*}$around]
+  put_pin clk west $clock_pin_layer [expr {($low + $high) / 2.0}]
+  set position [lindex [dict get $placed_pins clk] 2]
+  if {$position <= $low || $position >= $high} {
+    error [format "clk at %.3f um is not between %s at %.3f and %.3f um" $position $clock_pin_between $low $high]
+  }
+}
 set east_ports [ports_named [dict get $side_bases east]]
 check_edges $edges $east_ports east
 spread_pins $east_ports east [dict get $edge_layers east] \

@@ -16,6 +16,9 @@ set macro_pitch_y 30.24
 set macro_column_y0 {}
 set destination_offset_x 30.24
 
+# The core clock pin stands at mid height on the west edge
+set clock_pin_between {}
+
 # Fill bus channel in the east band, its flops fenced at mid height. The
 # fence is sized at 30% density of the flops, because their inverters and
 # the hold buffers behind fill_in join them there: at 60% the fence was

@@ -21,6 +21,10 @@ set macro_pitch_y 30.24
 set macro_column_y0 4.32
 set destination_offset_x 30.24
 
+# The core clock pin keeps its place in release 2.0's pin order, between
+# these two operand pins. At mid height it stood one pin further up.
+set clock_pin_between {opnd_value[286] opnd_value[285]}
+
 # Fill bus channel. Its 288 pins a side alternate between M5 and M7, and
 # the M7 pins need two tracks (0.128 um) each, so the channel is at least
 # 18.4 um wide. The fence keeps release 2.0's flop density.
