@@ -17,12 +17,14 @@ LAYOUT      ?= yampa_rob
 ifeq ($(filter $(LAYOUT),$(LAYOUTS)),)
 $(error LAYOUT=$(LAYOUT) is none of $(LAYOUTS))
 endif
+# These follow LAYOUT alone. They are set, not defaulted, because a parent
+# make exports its own layout's folders to the make of another layout.
 layout_tag       := $(patsubst $(DESIGN_TOP)%,%,$(LAYOUT))
-LAYOUT_SETTINGS  ?= flow/layouts/$(LAYOUT).tcl
-FLOW_DIR         ?= $(BUILD)/flow$(layout_tag)
-HANDOFF_DIR      ?= $(BUILD)/handoff$(layout_tag)
-CHECKS_DIR       ?= $(BUILD)/checks$(layout_tag)
-VIEWS_DIR        ?= views$(if $(layout_tag),/$(LAYOUT))
+LAYOUT_SETTINGS  := flow/layouts/$(LAYOUT).tcl
+FLOW_DIR         := $(BUILD)/flow$(layout_tag)
+HANDOFF_DIR      := $(BUILD)/handoff$(layout_tag)
+CHECKS_DIR       := $(BUILD)/checks$(layout_tag)
+VIEWS_DIR        := views$(if $(layout_tag),/$(LAYOUT))
 export LAYOUT_SETTINGS
 
 # Per layout: flow threads, so that both flows fill the machine side by
@@ -30,7 +32,7 @@ export LAYOUT_SETTINGS
 # checks that hold for it alone
 LAYOUT_THREADS_yampa_rob   := 8
 LAYOUT_THREADS_yampa_rob_c := 7
-FLOW_THREADS               ?= $(LAYOUT_THREADS_$(LAYOUT))
+FLOW_THREADS               := $(LAYOUT_THREADS_$(LAYOUT))
 SIGNOFF_GRADES_yampa_rob   := yampa_rob_1g yampa_rob
 SIGNOFF_GRADES_yampa_rob_c := yampa_rob_c_1g yampa_rob_c
 LAYOUT_CHECKS_yampa_rob    := check-layout-digest check-layout-digest-fails check-views-same \
