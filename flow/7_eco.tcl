@@ -543,6 +543,86 @@ read_constraints 1 $::env(AGED_SDC)
 timing_summary "routed ECO, [file tail $::env(AGED_SDC)], slow role"
 read_constraints 1
 
+# Repair the data slews that the new routes left over the limit, on the
+# router's extraction of them, and route the nets that the repair changes.
+# On the derivative the ECO's routes over a macro column left seven pins at
+# up to 117.7 ps (run 21).
+set ::env(TIMING_ROLE) slow
+unset_case_analysis [get_ports scan_en]
+set_max_transition -clock_path $eco_clock_slew [all_clocks]
+set_max_transition $eco_data_slew [current_design]
+set slow_data_pins 0
+tee -variable slews -quiet {report_check_types -max_slew -violators -digits 1}
+foreach line [split $slews "\n"] {
+  if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+} $line -> pin limit slew] && $limit > $eco_clock_slew} {
+    incr slow_data_pins
+  }
+}
+if {$slow_data_pins > 0} {
+  puts "routed ECO: $slow_data_pins data pins over $eco_data_slew ps, repaired on the routes"
+  set cells_before [dict create]
+  foreach inst [[block] getInsts] {
+    dict set cells_before [$inst getName] [cell_state $inst]
+  }
+  set nets_before [dict create]
+  foreach net [[block] getNets] {
+    if {![$net isSpecial]} {
+      dict set nets_before [$net getName] [net_pins $net]
+    }
+  }
+  global_route -start_incremental
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {!([dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst])
+        && [$inst getPlacementStatus] ni {FIRM FIXED}} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+  global_connect
+  set touched 0
+  foreach net [[block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    set redo [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+    foreach iterm [$net getITerms] {
+      set inst_name [[$iterm getInst] getName]
+      if {![dict exists $cells_before $inst_name] || [dict get $cells_before $inst_name] ne [cell_state [$iterm getInst]]} {
+        set redo 1
+      }
+    }
+    if {$redo && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
+  }
+  puts "routed ECO: $touched wires taken off for routing again"
+  global_route -end_incremental
+  route_eco
+  for {set round 0} {$round < $eco_route_retries && [violation_count] > 0} {incr round} {
+    foreach name [violation_nets] {
+      set net [[block] findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    route_eco
+  }
+  set violations [violation_count]
+  puts "routed ECO, slew round: $violations violations"
+  if {$violations > 0} {
+    error "7_eco: $violations routing violations left after the slew repair, listed in $report_dir/7_eco_drc.rpt"
+  }
+  check_antennas -report_file $report_dir/7_eco_antenna.rpt
+  read_routed_parasitics {slow fast} ""
+  read_constraints 1 $::env(AGED_SDC)
+  timing_summary "routed ECO after the slew repair, [file tail $::env(AGED_SDC)], slow role"
+  read_constraints 1
+}
+
 # Fill the rows again
 filler_placement $fill_cells
 global_connect
