@@ -341,3 +341,67 @@ same way before that work began, against the requirements, the 900 MHz and
      - low
      - The 1 GHz limits take 3.34 mW a macro.
      - sign-off's ``ir`` check at 1 GHz in run 20
+
+Release 2.1: the compact derivative
+-----------------------------------
+
+These findings concern the plan for release 2.1, a second layout of
+release 2.0 on a smaller die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - U1
+     - The macro column did not fit a 60% core. Four macros on the 30.24 um
+       pitch make 118.72 um. A 443-row core runs from y 1.08 to 120.69 um,
+       and the first legal origin, 2.16 um, puts the column's top at
+       120.88 um. The 444-row core's die, 20,713 um2, was over the
+       20,700 um2 goal.
+     - high
+     - The outline is 55%, which holds the column on release 2.0's pitch
+       from y 4.32 to 123.04 um.
+     - sign-off's placement and goals checks on ``yampa_rob_c`` and
+       ``yampa_rob_c_1g`` (run 22), and ``make check-floorplan
+       LAYOUT=yampa_rob_c`` in CI
+   * - U2
+     - The width could not come from the east and logic bands alone,
+       because the east band must keep the fill channel. Its 144 M7 pins a
+       side need 18.3 um at two tracks apart, and the pin placement checked
+       only the first layer's pitch, so it would have passed a 13.8 um
+       channel.
+     - high
+     - The channel is 18.6 um, and the pin placement checks each layer at
+       its own pitch. The width now comes mostly from the east band
+       (9.82 um, with 2.16 um from the logic band and 2.59 um from the west
+       band), as the placement trials showed (run 21).
+     - ``make check-pin-pitch-fails``, which refuses a 13.8 um channel, in
+       CI; sign-off's routing check (run 22)
+   * - U3
+     - At 60% the cells would fill 78% of the rows, 80 to 86% in the west
+       band, and the derivative took release 2.0's densities.
+     - high
+     - The outline is 55%, and the cells are planned by band before
+       placement. The derivative's settings take a placement density of
+       0.76, a scan placement density of 0.65, a repair utilization limit
+       of 76%, and caps of 60% on the logic band and 25% on the east band
+       during global placement. A trial is accepted only at 80% or less in
+       every band after repair and with no global routing overflow.
+     - run 21: eleven trials, the accepted one at 79.7, 49.8 and 18.0% with
+       no overflow; ``make flow-script SCRIPT=report_band_fill``
+   * - U4
+     - Nothing measured the 20 um spare distance, and a shared check would
+       fail release 2.0, where 445 registers lie over 20 um from a group,
+       the worst at 46.37 um.
+     - medium
+     - The distance is a check of the derivative alone, seen to fail with
+       spare groups taken out, and the fill fence has a group just above and
+       one just below it.
+     - ``make check-spare-distance`` and ``make check-spare-distance-fails``
+       on the derivative, in ``make signoff``; release 2.0's unchanged spare
+       report

@@ -666,3 +666,200 @@ timing models (``make check-models``)     each Liberty model within 3 ps of
 CI holds the placed design to this plan (utilization, keep-outs, pin sides,
 macro orientation, scan chains, routing layers). The block has no memory or
 link protocol as its main job, so no protocol model is written.
+
+Release 2.1: the compact derivative
+-----------------------------------
+
+The derivative is a second layout of release 2.0 on a die 14.4% smaller,
+with release 2.0's function, ports, pin order and cycle timing. It signs off
+at 1 GHz and at 900 MHz like release 2.0, but its clock latency is its own.
+It has no reference arrival, and the tree keeps the root that the tree
+builder gives it, with no ECO root swap. You build it by giving
+``LAYOUT=yampa_rob_c`` to a layout target.
+
+The outline keeps release 1.x's rule at 55% in place of 47%, on release
+2.0's synthesized scan netlist (82,224 cells of 9,929.4 um2, each flop at its
+scan twin's size) and its nine macros (2,106.7 um2). The core is 1.4 wide to
+1 tall and stands 1.08 um inside the die on every side.
+
+.. code-block:: text
+
+   core area  = (9,929.4 + 2,106.7) / 0.55      = 21,883 um2
+   height     = sqrt(21,883 / 1.4)              = 125.02 um
+   width      = 1.4 x 125.02                    = 175.03 um
+   core       = 463 rows x 3,241 sites          = 175.014 x 125.01 um, 55.01%
+   die        = 177.174 x 127.17 um             = 22,531.2 um2
+
+Both sides are rounded down to the row and the site, so the die stays within
+its goal of 22,540 um2 (release 2.0: 191.808 x 137.16 um, 26,308.4 um2). The
+floorplan log prints ``die 177.174 x 127.170 um (1.393 to 1), core 175.014 x
+125.010 um, utilization 55.01 %``.
+
+Each column keeps four macros on release 2.0's 30.24 um pitch, 118.72 um in
+all, so column A keeps the height that its crossing count rests on. Centred
+in the core (y 1.08 to 126.09 um) it would start at 4.225 um, but macro
+origins sit on a 2.16 um grid, which the rows (0.27 um) and the M4 and M5
+tracks (0.048 um) share. Rounding down gives 2.16 um, which leaves 1.08 um
+below the column, less than its 2.16 um halo, and 5.21 um above. The
+derivative's settings take the next grid point, 4.32 um, with 3.24 um below
+the column and 3.05 um above. The x origins sit on a 0.432 um grid, and the
+M5 straps keep their 4.32 um pitch, so each macro still has two of them.
+
+=========================  ==================  ==================
+macro origin (x, y in um)  release 2.0         the derivative
+=========================  ==================  ==================
+column A, operand banks    118.368, 8.64       115.776, 4.32
+column B, retirement       152.064, 8.64       147.312, 4.32
+destination macro          31.104, 108.0       31.104, 97.2
+=========================  ==================  ==================
+
+The derivative is 14.634 um narrower. The first derivation kept the logic
+band's 25.056 um and took 8.64 um from the west band and 6 um from the east
+band, but the first placement trial showed that the west band cannot hold
+its cells at 108.65 um (run 21). They fill 81.4% of its rows at release
+2.0's distribution, trials 1 and 2 spilled 750 to 1,000 um2 of them across
+column A, and global routing overflowed around the column A macros (up to
+146%). The east band, 10.2% full in release 2.0, holds little beyond the
+fill channel, and the logic band, 51.2% full in release 2.0, less than
+the plan assumed. The width now comes mostly from the east band, 9.82 um,
+with 2.16 um from the logic band and 2.59 um from the west band. As placed,
+the west band is 114.70 um, the logic band 23.18 um and the east band
+20.42 um (the settings give 23.0 and 20.352 um, and the columns round down
+to the 0.432 um grid).
+
+The east band must still hold the fill channel. ``fill_in`` and ``fill_out``
+each have 288 pins, alternating between M5 and M7 at the same x bit for bit,
+and M7 needs two tracks (0.128 um) between pins on one layer. The 287 steps
+of a side need at least 287 x 0.128 / 2 = 18.37 um, so the channel must be
+at least 18.4 um. It is 18.6 um, which puts the M7 pins 0.1296 um apart. The
+288 fill flops keep release 2.0's 30% density in a fence of 18.6 x 18.9 um
+at (156.62, 54.00) um. Its west 1.2 um lies in column B's halo, where no
+row runs, so the flops stand at about 32% in the rows it covers.
+
+Column A's crossing count by function (about 1,310 nets) is unchanged, and
+so are its 118.72 / 0.064 = 1,855 M6 tracks. ``make flow-script
+SCRIPT=report_column_crossings`` finds 1,573 of them free of grid shapes,
+fewer than the 1,770 estimated above, because it counts the via stack pads
+over the column too. It also counts the nets with placed pins both west and
+east of column A: 1,060 in release 2.0, and from 1,251 to 1,922 in the
+derivative's trials (run 21). The accepted trial 11 crosses with 1,532 nets,
+fewer than the column's free tracks.
+
+Every edge keeps release 2.0's pin order, and each layer is spaced at its
+own pitch. West and east pins spread from 2 um inside the die's top to 2 um
+inside its bottom, which gives the 751 west M4 pins 0.164 um each against
+the 0.096 um of two tracks. At mid height ``clk`` would stand one pin above
+its place in release 2.0's order, so the derivative's settings name the two
+operand pins that it stands between, and it takes the M6 track nearest
+their midpoint, y 63.504 um.
+
+=====  ====================================  =====  ======================
+edge   ports                                 pins   layers
+=====  ====================================  =====  ======================
+west   retirement, operands, ``clk``,        752    M4, with ``clk`` on M6
+       dispatch, ``rst_n``                          at mid height
+east   writeback lanes, ``cred_return``      312    M4
+north  scan, APB, chain 15, ``fill_out``     405    261 on M5, 144 on M7
+south  ``fill_in``                           288    144 on M5, 144 on M7
+=====  ====================================  =====  ======================
+
+APB and chain 15 stand on M5 at six tracks just west of the channel, and the
+15 core chains' scan pins over their stripes. The pin placement refuses a
+13.8 um channel with ``M7 pins stand 0.0962 um apart, under two tracks
+(0.1280 um)`` (``make check-pin-pitch-fails``). ``make check-pin-sequence``
+holds the pins to release 2.0's sequence, and fails on two swapped ports
+(``make check-pin-sequence-fails``).
+
+The cells are planned by band before placement, from release 2.0's cells
+after placement repair. ``make flow-script SCRIPT=report_band_fill`` gives
+the fill of a placement by band, here trial 11's after placement repair.
+
+=============  ==========  =========  =============  ==============  =======
+band           width (um)  rows       release 2.0's  fill at 2.0's   trial 11
+                           (um2)      cells (um2)    distribution    fill
+=============  ==========  =========  =============  ==============  ========
+west           114.70      13,696.6   10,533.7       76.9%           79.7%
+logic          23.18       2,373.5    1,482.7        62.5%           49.8%
+east           20.42       2,290.5    392.3          17.1%           18.0%
+column strips              67.7       42.5           62.8%           63.8%
+all                        18,428.2   12,451.2       67.6%           68.1%
+=============  ==========  =========  =============  ==============  =======
+
+A trial is accepted when no band fills more than 80% of its rows after
+placement repair and global routing has no overflow. The west band's 76.9%
+leaves little room for repair's buffers, so a little of its surplus must
+cross column A, but uncapped it crossed in bulk. Partial blockages therefore
+cap the logic band at 60% and the east band outside the fill fence at 25%
+during global placement, and are removed with the pin strips after it. At
+release 2.0's density of 0.78 the west band still filled 81.0% and 80.8%
+(trials 3 and 4), at 0.74 it filled 80.01%, and at 0.70 it filled 79.2%.
+Lower densities cost cells, though. Placement repair lengthens the nets it
+spreads, and at 0.70 to 0.72 it put in 660 to 1,165 more buffers than in
+release 2.0, which took the final count over the ceiling (98,068 to
+98,155). At 0.74 the count fitted (97,676), but the crossing nets rose to
+1,612 and the ECO's new routes over column A left 14 to 19 data pins over
+100 ps. Trials 10 and 11 therefore take 2 um from the logic band for the
+west band and place at 0.76. Trial 11, the accepted one, fills 79.7% of the
+west band with no overflow (5,635 gcell edges over the adjusted capacity,
+all with free tracks).
+
+The derivative's settings take a global placement density of 0.76
+(release 2.0: 0.78), a scan placement density of 0.65 (0.6) and no padding.
+The repair utilization limit of 76% (72%) counts the core with the macros.
+Trial 11 placed 12,552.1 um2 of cells and taps, 67.0% of the core with the
+macros, so 76% leaves about 2,000 um2 for the clock tree, hold repair and
+the timing ECO.
+
+The grid keeps release 2.0's strap widths and pitches (M5 4.32, M6 10.8, M8
+10.8 and M9 10.0 um). The bumps stay a 40 um checkerboard centred on the
+block, so their rows and columns move with the smaller die, and only the M9
+offset follows them, from 7.32 to 5.0 um. Each 16 um pad then still lands
+2.5 um and 7.5 um from two straps of its rail.
+
+===============================  ======================  ========================
+item                             release 2.0             the derivative
+===============================  ======================  ========================
+bump rows (y in um)              28.58, 68.58, 108.58    23.585, 63.585, 103.585
+bump columns (x in um)           9, from 15.904          8, from 18.587
+VDD and VSS bumps                14 and 13               12 and 12
+worst macro to a VDD, VSS bump   23.6, 24.5 um           19.6, 24.2 um
+drop at 1 GHz, VDD and VSS       2.40%, 2.30% (run 20)   at most 2.8%, 2.5%
+drop at 900 MHz, VDD and VSS     2.16%, 2.07% (run 20)   at most 2.5%, 2.2%
+===============================  ======================  ========================
+
+The macros draw about two thirds of the power and set the worst drop. Fewer
+bumps raise each bump's share of the current by up to 17% on VDD and 8% on
+VSS, while no macro is farther from its bumps than in release 2.0. The
+derivative's figures are release 2.0's scaled by those shares, and they are
+estimates within the 3% limit until sign-off measures them with 3.34 mW a
+macro at 1 GHz and 3 mW at 900 MHz.
+
+Release 1.2's 38 spare groups (494 cells) are placed afresh before global
+placement and stay unused. The west band is split around the destination
+macro and its pin strip, and the fill fence, which takes no group, has one
+just below and one just above it.
+
+=================  =========================  ============  ======
+region             box (um)                   pitch (um)    groups
+=================  =========================  ============  ======
+``west_south``     1.1-115.6 x 1.1-94.8       19.1 x 31.2   18
+``west_corner``    1.1-23.5 x 94.8-126.0                    1
+``west_north``     41.6-115.6 x 94.8-126.0    18.5 x 31.2   4
+``csr``            126.3-145.1 x 98.1-126.0   9.4 x 13.9    4
+``logic_band``     126.3-145.1 x 0.0-98.1     18.8 x 19.6   5
+``east_south``     157.9-176.1 x 0.0-51.9                   2
+``fence_south``    157.9-176.1 x 51.9-53.4                  1
+``fence_north``    157.9-176.1 x 73.0-74.5                  1
+``east_north``     157.9-176.1 x 74.5-126.0                 2
+=================  =========================  ============  ======
+
+Most grid cells are about 18 x 31 um, so a register lies within about 18 um
+of a group centre, and the rows under and over the macro columns, near
+20 um, are the tightest. ``make check-spare-distance`` holds the
+derivative's final layout to 20 um in ``make signoff``. A derivative
+placement passed at 19.79 um, and with the four groups nearest the core
+centre taken out it fails with 754 registers over 20 um (``make
+check-spare-distance-fails``). The check applies to the derivative alone,
+because release 2.0's grid was not laid out to it. On release 2.0's final
+layout 445 of the 10,541 registers lie over 20 um from a group, worst
+46.37 um, most of them fill and writeback registers.
