@@ -1,8 +1,9 @@
 Yampa-ROB integration
 =====================
 
-Yampa-ROB is a flat hard block of 191.8 x 137.2 um that you place once for
-every application core, twelve times in the SoC. It sits between the core's dispatch and issue logic on its west side,
+Yampa-ROB is a flat hard block of 191.8 x 137.2 um (release 2.0), or of
+177.2 x 127.2 um as the compact derivative of release 2.1, that you place
+once for every application core, twelve times in the SoC. It sits between the core's dispatch and issue logic on its west side,
 the execution units' writeback buses on its east side, and the load-store
 unit's L2 fill bus, which passes through it from south to north. The port
 behaviour is specified in the Yampa-ROB interface page, and the floorplan and
@@ -321,6 +322,86 @@ The worst output of the block is therefore the credit return, with
 slack that the block does not have. The inputs have +125.8 ps (``wb_*``), +160.7 ps
 (``fill_in``) and +256.3 ps (``disp_*``) in the first column. The setup arcs
 of the aged model already carry the derates, so you apply none to them.
+
+Release 2.1: the compact derivative
+-----------------------------------
+
+The derivative is a second layout of release 2.0 for the cost-reduced SoC,
+on a die of 177.174 x 127.17 um (22,531 um2, 14.4% less), which you take at
+1 GHz or at 900 MHz like release 2.0. It has release 2.0's function, ports,
+port budgets and cycle timing, but its outline, pin places and clock
+latency are its own, so it is not a drop-in for release 2.0. Its views
+stand in ``views/yampa_rob_c/`` and are built into ``build/handoff_c``
+(``make handoff LAYOUT=yampa_rob_c``). Both layouts' views name the cell
+``yampa_rob``, so an SoC takes the views of one of them, never both.
+
+Every edge keeps its interfaces and release 2.0's pin order, so a neighbour
+that kept release 2.0's order meets the derivative without crossings
+(``make check-pin-sequence`` holds the order). Only the places change:
+
+==========  ==============================================================
+edge        pins of the derivative
+==========  ==============================================================
+west        751 on M4 from y 2.0 to 125.2 um, about 0.164 um apart, and
+            ``clk`` on M6 at y 63.504 um, between ``opnd_value[286]`` and
+            ``opnd_value[285]`` as in release 2.0
+east        312 on M4 over the same span
+south       ``fill_in``, 288 pins alternating M5 and M7 over x 156.62 to
+            175.22 um
+north       scan and test pins over the core, APB and chain 15 on M5 just
+            west of the fill channel, then ``fill_out`` directly over
+            ``fill_in``
+==========  ==============================================================
+
+The derivative's tree gives this ``clk`` and ``pclk`` latency, without
+derates, from the pin to the registers and macro clock pins, as the
+project's clock tree report measures it (run 22):
+
+===========  =====================  ===================
+corner       ``clk`` (ps)           ``pclk`` (ps)
+===========  =====================  ===================
+slow         216 to 266             50 to 57
+fast         128 to 169             30 to 33
+===========  =====================  ===================
+
+The mean arrival at the 1,459 port registers is 232.8 ps at the slow corner
+and 140.5 ps at the fast one (release 2.0: 233.7 and 139.5 ps). The two are
+close, but nothing holds the derivative to release 2.0's arrival, so you
+balance your tree to the derivative's own models.
+
+The SoC keeps the 40 um bump checkerboard with 16 um pads centred on the
+block. On the smaller die that makes three rows (y 23.585, 63.585 and
+103.585 um) and eight columns (x from 18.587 um every 20 um), with the rails
+alternating along each row and from row to row: 12 VDD and 12 VSS bumps,
+against 14 and 13 on release 2.0. The grid's M9 straps sit 2.5 um and
+7.5 um from each pad's centre, and sign-off feeds the grid at the points
+under the pads (``signoff/yampa_rob_c.toml``). At 1 GHz sign-off measures
+123.4 mW on the bench workload, of which the macros take 80.9 mW, 1.42 mW of
+leakage, and a static drop of 2.31% on VDD (at the destination macro) and
+1.61% on VSS (run 22, each macro at 3.34 mW). These rest on the macros'
+typical view and are estimates.
+
+Hold inside the block is +9.0 ps at the fast aged corner (sign-off, run 22). The table gives
+each port group's worst setup slack at 1 GHz in ``func_aged`` at the slow
+corner, as the block alone sees it (``make port-groups LAYOUT=yampa_rob_c``,
+the open timer on the final layout), with the same three columns as for
+release 2.0 above.
+
+=================  =====  ========  ============  ============  ============
+output group       ports  budget    mode          variation     no derate
+                                    derates       only
+=================  =====  ========  ============  ============  ============
+``disp_ready``     1      400 ps    +421.3 ps     +428.0 ps     +434.6 ps
+``opnd_*``         595    400 ps    +310.0 ps     +321.5 ps     +333.2 ps
+``ret_*``          77     450 ps    +289.5 ps     +299.4 ps     +309.8 ps
+``cred_return``    4      550 ps    +203.4 ps     +212.5 ps     +222.3 ps
+``fill_out``       288    450 ps    +305.4 ps     +314.4 ps     +324.1 ps
+``apb_*``          34     5 ns      +4808.6 ps    +4816.0 ps    +4823.2 ps
+=================  =====  ========  ============  ============  ============
+
+The worst output is again the credit return. The inputs have +110.5 ps
+(``wb_*``), +157.1 ps (``fill_in``) and +253.4 ps (``disp_*``) in the first
+column.
 
 Release 1.3
 -----------

@@ -774,7 +774,7 @@ The cells are planned by band before placement, from release 2.0's cells
 after placement repair. ``make flow-script SCRIPT=report_band_fill`` gives
 the fill of a placement by band, here trial 11's after placement repair.
 
-=============  ==========  =========  =============  ==============  =======
+=============  ==========  =========  =============  ==============  ========
 band           width (um)  rows       release 2.0's  fill at 2.0's   trial 11
                            (um2)      cells (um2)    distribution    fill
 =============  ==========  =========  =============  ==============  ========
@@ -783,7 +783,7 @@ logic          23.18       2,373.5    1,482.7        62.5%           49.8%
 east           20.42       2,290.5    392.3          17.1%           18.0%
 column strips              67.7       42.5           62.8%           63.8%
 all                        18,428.2   12,451.2       67.6%           68.1%
-=============  ==========  =========  =============  ==============  =======
+=============  ==========  =========  =============  ==============  ========
 
 A trial is accepted when no band fills more than 80% of its rows after
 placement repair and global routing has no overflow. The west band's 76.9%
@@ -856,10 +856,11 @@ region             box (um)                   pitch (um)    groups
 Most grid cells are about 18 x 31 um, so a register lies within about 18 um
 of a group centre, and the rows under and over the macro columns, near
 20 um, are the tightest. ``make check-spare-distance`` holds the
-derivative's final layout to 20 um in ``make signoff``. A derivative
-placement passed at 19.79 um, and with the four groups nearest the core
-centre taken out it fails with 754 registers over 20 um (``make
-check-spare-distance-fails``). The check applies to the derivative alone,
+derivative's final layout to 20 um in ``make signoff``. On the released
+layout the farthest of the 10,541 registers is 19.44 um from a group
+centre, a write queue register, and 90% are within 15.1 um
+(run 22). With the four groups nearest the core centre taken out, the
+check fails (``make check-spare-distance-fails``). The check applies to the derivative alone,
 because release 2.0's grid was not laid out to it. On release 2.0's final
 layout 445 of the 10,541 registers lie over 20 um from a group, worst
 46.37 um, most of them fill and writeback registers.

@@ -197,3 +197,26 @@ sign-off. Each run has its record beside this table.
      - 0 router violations, DRC and LVS pass
      - 82,224 / 96,924
      - SIGNOFF PASS for ``yampa_rob_1g`` and ``yampa_rob`` on the one layout, and every own check and the counter proof
+   * - 21
+     - the compact derivative: eleven placement trials at 1 GHz, trials 6 to
+       11 routed
+     - +44.5 on trial 11 (own and sign-off, 1 GHz)
+     - 0
+     - 9.0
+     - overflow in trials 1 and 2, none from trial 3 on
+     - 0 router violations
+     - 82,224 / 97,812
+     - the width comes mostly from the east band, the logic and east bands
+       are capped during global placement, and the ECO repairs the slews of
+       its own routes; release 2.0's DEFs unchanged
+   * - 22
+     - release 2.1: ``make signoff`` from a clean checkout, ``--record``, both
+       layouts
+     - +44.5 (derivative) and +50.5 (release 2.0) at 1 GHz (sign-off)
+     - 0
+     - 9.0 and 9.1
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 82,224 / 97,812 and 96,924
+     - SIGNOFF PASS for ``yampa_rob_c_1g`` and ``yampa_rob_1g``; the 900 MHz
+       sign-offs had not ended when the record was written

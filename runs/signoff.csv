@@ -47,3 +47,19 @@ yampa_rob_1g,setup_slack_ns,0.050548
 yampa_rob_1g,synth_cells,82224
 yampa_rob_1g,timed_endpoints,91100
 yampa_rob_1g,wire_length_um,895627
+yampa_rob_c_1g,bench_cycles,3223
+yampa_rob_c_1g,bench_dispatch_ops_per_cycle,4
+yampa_rob_c_1g,bench_retire_ops_per_cycle,4
+yampa_rob_c_1g,cell_area_um2,12870.8
+yampa_rob_c_1g,core_area_um2,21878.5
+yampa_rob_c_1g,die_area_um2,22531.2
+yampa_rob_c_1g,excepted_endpoints,15404
+yampa_rob_c_1g,exceptions,11
+yampa_rob_c_1g,hold_slack_ns,0.009016
+yampa_rob_c_1g,max_delays_ns,11
+yampa_rob_c_1g,period_ns,1
+yampa_rob_c_1g,power_mw,123.352
+yampa_rob_c_1g,setup_slack_ns,0.044485
+yampa_rob_c_1g,synth_cells,82224
+yampa_rob_c_1g,timed_endpoints,91100
+yampa_rob_c_1g,wire_length_um,947936

@@ -8,23 +8,28 @@ from four writeback buses and retires up to four operations into a 32 x 64-bit
 architectural register file. It also carries the load-store unit's 288-bit L2
 fill bus through one register stage. The block is hardened flat on ASAP7 as
 `yampa_rob`, with nine 64 x 64 1R1W register file macros, and is placed
-twelve times in the SoC. One layout serves two speed grades at SS, 0.63 V,
-100 C: 1 GHz and 900 MHz.
+twelve times in the SoC. It has two layouts of the one netlist, release
+2.0 and the compact derivative of release 2.1, and each serves two speed
+grades at SS, 0.63 V, 100 C: 1 GHz and 900 MHz.
 
 ![Floorplan of release 2.0 (run 20): the placed cells coloured by the unit they belong to (a cell without a unit in its name takes the unit of most of its neighbours in the netlist), the 38 spare cell groups in magenta, the destination macro at the top of the west band, the operand and retirement macro columns with the logic band between them, and the east band with the fill channel and its fence](doc/floorplan.png)
 
 The routed layout of release 2.0, with the supply wires left out, is in
 `doc/layout.png`, and release 1.3's floorplan, with the spare cells that its
-change uses in yellow, in `doc/floorplan_1.3.png`.
+change uses in yellow, in `doc/floorplan_1.3.png`. The compact derivative's
+floorplan and routed layout (run 22) are in `doc/floorplan_c.png` and
+`doc/layout_c.png`.
 
-**Sign-off state.** Release 2.0 is signed off at both speed grades, from
-commit ce8a281. In run 20 (`runs/20-release-2.0-signoff.rst`), `make
-signoff` from a clean checkout of that commit built the one layout and
-ended with SIGNOFF PASS for `yampa_rob_1g` (1 GHz, 29 checks passed) and for
-`yampa_rob` (900 MHz, 29 checks passed). Every own check and the counter
-proof passed, `make signoff` ended with status 0, and `signoff/pending` is
-empty. The layout holds 96,924 placed cells, spares included, under the
-ceiling of 98,000.
+**Sign-off state.** Run 22 (`runs/22-release-2.1-signoff.rst`) ran `make
+signoff` from a clean checkout of commit 7a31d40 and built both layouts.
+At 1 GHz it gave SIGNOFF PASS for the compact derivative (`yampa_rob_c_1g`,
+29 checks passed) and for release 2.0 (`yampa_rob_1g`, 29 checks passed),
+and every own check of the flows passed on both layouts. Release 2.0's
+layout equals run 20's byte for byte, and run 20 signed it off at 900 MHz
+(`yampa_rob`, 29 checks passed, from ce8a281). The 900 MHz sign-offs of
+run 22 (`yampa_rob_c` and `yampa_rob`) had not ended when this was written,
+so the derivative is not yet signed off at 900 MHz. The derivative holds
+97,812 placed cells, spares included, under the ceiling of 98,000.
 
 Releases 1.2 and 1.3 are signed off, both from commit 2e3bea0. In run 16
 (`runs/16-release-1.2-and-1.3.rst`), `make signoff` from a clean checkout of
@@ -48,6 +53,74 @@ sources. The outline follows from 47% on the synthesized scan netlist at 1.4 to 
 | --- | --- | --- | --- |
 | die | 191.8 | 137.2 | 26,308 |
 | core | 189.6 | 135.0 | 25,602 |
+
+Release 2.1: the compact derivative
+-----------------------------------
+
+Release 2.1 is commit 7a31d40 (`make signoff`, run 22). It adds a second layout of release 2.0's netlist
+for the cost-reduced SoC, on a 55% outline: die 177.174 x 127.17 um
+(22,531 um2, 14.4% less than release 2.0), core 463 rows by 3,241 sites.
+Function, ports, pin order and cycle timing are release 2.0's, and no RTL
+changed. Its outline, pin places and clock latency are its own, so it is
+not a drop-in for release 2.0; its views are in `views/yampa_rob_c/` and
+name the cell `yampa_rob`. It signs off at 1 GHz (`signoff/yampa_rob_c_1g.toml`)
+and at 900 MHz (`signoff/yampa_rob_c.toml`), each with its locked limits,
+whose die area goal is at most 22,540 um2.
+
+Both layouts share every script. What differs is one settings file each in
+`flow/layouts/` (outline, bands, macro column origin, fill channel, clock
+pin, density plan, grid offsets, spare grid, clock references), and each
+has its own build, hand-off, check and views folders. `LAYOUT=yampa_rob_c`
+selects the derivative in any layout target. Release 2.0's eight stage DEFs,
+rebuilt from this commit, equal a rebuild of 229da91 byte for byte (`make
+check-layout-digest`), so release 2.0 is unchanged.
+
+The plan's first bands took the width mostly from the west band; the first
+placement trial showed that the west band then spilled its cells across
+macro column A, whose nets overflowed in global route (run 21). Release
+2.0's east band is 10% full and its logic band half full, so the derivative
+takes 9.8 um from the east band, 2.2 um from the logic band and 2.6 um from
+the west band, caps the logic and east bands during global placement, and
+places at 0.76. The accepted trial (11) fills 79.7% of the west band's rows
+after placement repair, with no overflow. Three fixes in the shared ECO
+came from the derivative's routed trials, and leave release 2.0's layout
+unchanged: it sizes output port drivers too, repairs hold again after its
+driver sizing, and repairs the data slews that its own new routes leave
+over 100 ps.
+
+| figure (run 22, sign-off unless it says own) | requirement or aim | derivative | release 2.0 |
+| --- | --- | --- | --- |
+| die, core | die at most 22,540 um2 | 177.174 x 127.17 um (22,531 um2), core 21,878.5 um2 | 191.808 x 137.16 um (26,308 um2), core 25,602.5 um2 |
+| utilization, synthesized / placed | 55% / none | 55.01% / 69.0% | 47.01% / 58.3% |
+| setup, `func_aged` at SS, 1 GHz | 0 | +44.5 ps | +50.5 ps |
+| worst output, 1 GHz | 0 | +203.4 ps (`cred_return`) | +187.8 ps (`cred_return`) |
+| hold, `func_aged` at FF | at least +9 ps | +9.0 ps | +9.1 ps |
+| highest data transition | at most 93 ps | 98.3 ps (own report 94.8 ps) | 92.0 ps |
+| clock transition (own report) | at most 60 ps | 58.0 ps | 43.7 ps |
+| skew / insertion at SS (own report) | 80 / 350 ps | 49.9 / 266.0 ps | 40.4 / 255.9 ps |
+| clock trunk layers | M5 and M6 | no trunk wire off them | same |
+| placed cells, spares included | at most 98,000 | 97,812 | 96,924 |
+| spare groups, farthest register | 38 unused, 20 um | 38 unused, 19.44 um | 38 unused, 46.37 um (no aim) |
+| SLVT share | at most 25% | 10.7% | 8.2% |
+| standard cell area | no limit | 12,870.8 um2 | 12,685.2 um2 |
+| power on the workload, 1 GHz | no limit | 123.4 mW | 122.1 mW |
+| leakage | no limit | 1.42 mW | 1.36 mW |
+| static drop VDD / VSS, 1 GHz | 3% per rail | 2.31 / 1.61% | 2.40 / 2.30% |
+| signal wire | no limit | 947,936 um | 895,627 um |
+| timing models against the block (own) | within 3 ps | within 0.94 ps, both grades' constraints | within 0.86 ps |
+| scan shift, four-state check (own) | every chain | 16 chains, 10,541 registers; pass | same |
+
+Release 2.0's column is run 22's at 1 GHz, which equals run 20's, and the
+spare distance of its layout is measured for comparison only. Run 22
+gives the figures of both layouts at 900 MHz and by layer.
+
+What is open: the highest data transition, 98.3 ps in sign-off (94.8 ps by
+the flow's own report) against the 93 ps aim, is listed in
+`signoff/pending` after three attempts (run 21).
+The derivative's 900 MHz sign-off (`yampa_rob_c`) had not ended in run 22
+when this was written. Its limits are those of 1 GHz with a longer period,
+looser port budgets and 3 mW a macro, but until it passes the derivative is
+signed off at 1 GHz only.
 
 Release 2.0
 -----------
@@ -228,7 +301,10 @@ Hand-off views
 `make handoff` builds the GDS, the LEF abstract, four Liberty timing models
 (`func` and `func_aged` at the slow and fast corners), the routed
 scan-stitched netlist, the SPEF, each mode's constraints and the pin order
-into `build/handoff`. The LEF, the models and the pin order are kept in
+into `build/handoff`, or with `LAYOUT=yampa_rob_c` the derivative's into
+`build/handoff_c`, whose LEF, models and pin order are kept in
+`views/yampa_rob_c/`. Both name the cell `yampa_rob`, and an SoC takes one
+of them. The LEF, the models and the pin order are kept in
 `views/`, and sign-off's `rebuilt` check proves them equal to a fresh build
 under both grades' configurations. The LEF and the pin order are release
 1.2's, which every later release keeps, so `make views-update` copies only
@@ -246,6 +322,22 @@ scan, and the figures that are estimates.
 Known weaknesses
 ----------------
 
+- The derivative's placed count is 97,812, 188 under the ceiling of
+  98,000, and its placement is close to its limits: the west band fills
+  79.7% of its rows after placement repair (80% allowed) and 81.4% on the
+  final layout, and 1,532 nets cross macro column A against its 1,573 free
+  M6 tracks. The count follows the placement density, and the routes over
+  column A the crossing count (run 21), so a change to the derivative's
+  netlist or settings must be tried at placement and global route again.
+- The derivative's hold at the fast aged corner is +9.0 ps by the flow's
+  own timer, on the 9 ps that the plan keeps for a metal-only change, and
+  its highest data transition is 94.8 ps against the 93 ps aim (listed in
+  `signoff/pending`). The ECO now repairs the slews of its own routes,
+  which moved 12 nets on the derivative; a later metal change there has
+  less room than on release 2.0.
+- The derivative's clock latency is its own, and no check holds it to a
+  reference, since no SoC has balanced a tree to it yet. The own clock tree
+  report prints its port register arrival as reported only.
 - The placed count, 96,924 in release 2.0, is twice the first plan's 49,000
   and 1,076 under the ceiling, so a next base has little room for more
   spares or margin. The 8-read 4-write ARF, the write queues, the operand
@@ -253,8 +345,9 @@ Known weaknesses
   and the layout adds 10,989 repair buffers in placement for the 100 ps
   transition limit and 2,566 hold cells (run 20). The plan derives the size
   unit by unit.
-- The spare grid is coarse outside `u_csr`'s corner: 23 by 22.5 um in the
-  west band, and 2 groups in the whole east band. A change in the fill
+- Release 2.0's spare grid is coarse outside `u_csr`'s corner: 23 by
+  22.5 um in the west band, and 2 groups in the whole east band (the
+  derivative's grid keeps every register within 19.44 um of a group). A change in the fill
   channel or the east band's writeback registers would find its spares
   20 um or more away. Release 2.0 places release 1.2's 38 groups afresh, all
   unused.
@@ -343,13 +436,20 @@ property. Both fit in CI, which runs them on every landing (about 80 s
 together), and `make signoff` runs them too. An undecided proof fails.
 
 CI (`.ci/run`) runs `make ci`: the sign-off tool's lock, design, bench,
-coverage and mutant checks, the counter proof and its broken copies, the
-flow to placement with its floorplan check, equivalence of the placed
-netlist, and sign-off's early checks at 1 GHz. It passed in 690 s on commit
-ce8a281.
+coverage and mutant checks, the counter proof and its broken copies, release
+2.0's flow to placement with its floorplan check, equivalence of the placed
+netlist and sign-off's early checks at 1 GHz, then the derivative's flow to
+placement with its floorplan check, the pin placement's failing case on a
+13.8 um fill channel, and the derivative's early checks. It passed in
+1,857 s on commit 9f946d3, while two layout flows ran beside it on the same
+machine; alone, release 2.0's part took 740 s on 229da91.
 
 Using the repository
 --------------------
+
+Layout targets build release 2.0 by default, and the compact derivative
+with `LAYOUT=yampa_rob_c` (into `build/flow_c`, `build/handoff_c`,
+`build/checks_c` and `views/yampa_rob_c`).
 
 | command | what it does |
 | --- | --- |
@@ -361,13 +461,18 @@ Using the repository
 | `make proof`, `make proof-fails` | the formal proof of `u_csr`'s conflict counters; each broken copy of `u_csr` must fail its property |
 | `make ci` | what `.ci/run` runs on every landing |
 | `make handoff` | every hand-off view from the final layout into `build/handoff` (`make gds`, `lef`, `liberty`, `netlist`, `spef`, `sdc`, `pins` build one each) |
-| `make views-update` | copies the built Liberty models into `views/` |
+| `make views-update` | copies the built Liberty models into `views/`, or the derivative's LEF, models and pin order into `views/yampa_rob_c/` |
 | `make check-models` | each Liberty model against the block's own timing at its corner and mode (`MODEL_CONSTRAINTS=constraints/yampa_rob_1g` for the 1 GHz constraints) |
 | `make check-transitions-fails` | weakens the final layout's most loaded data buffer and requires the transition check to fail |
 | `make check-spares-fails` | resizes one spare of the final layout and requires the spare check to fail |
 | `make check-clock-arrival-fails` | swaps the final layout's clock root for a BUFx4 and requires the port registers' clock arrival check to fail |
 | `make port-groups` | each port group's worst setup slack under the aged constraints at the slow corner, with and without the derates, by the open timer |
-| `make signoff` | every stage from the sources, the hand-off views, sign-off at 1 GHz and at 900 MHz on the one layout, and the project's own checks |
+| `make signoff` | both layouts side by side from the sources, their hand-off views, sign-off of each at 1 GHz and at 900 MHz, every own check and the counter proof; `SIGNOFF_LAYOUTS=yampa_rob_c` selects one layout |
+| `make check-layout-digest`, `make check-layout-digest-fails` | release 2.0's stage DEFs against their recorded digests; the same check on a layout with its M9 straps moved one track, which must fail |
+| `make check-spare-distance`, `make check-spare-distance-fails` | every register of the derivative within 20 um of a spare group centre; the same check with four groups taken out, which must fail |
+| `make check-pin-sequence`, `make check-pin-sequence-fails` | a pin order (`PIN_CANDIDATE`) in release 2.0's sequence of edge, order, interface, lane and port; the same check on two swapped ports, which must fail |
+| `make check-pin-pitch-fails` | the pin placement must refuse a 13.8 um fill channel, where M7 pins would stand under two tracks apart |
+| `make flow-script SCRIPT=report_band_fill STAGE_DEF=file` | row fill by band; `report_column_crossings` counts the nets across macro column A |
 | `make check-views-same`, `make check-views-same-fails` | the built LEF and pin order against `views/`, byte for byte; the same check on two swapped pins, which must fail |
 | `make scan-shift`, `make xcheck` | the scan shift and four-state simulations on the final netlist |
 | `make bench-cache CACHE_ENTRIES=n` | the bench's runs on the block built with n result cache lines |
