@@ -57,8 +57,8 @@ sources. The outline follows from 47% on the synthesized scan netlist at 1.4 to 
 Release 2.1: the compact derivative
 -----------------------------------
 
-Release 2.1 is commit 7a31d40 (`make signoff`, run 22). It adds a second layout of release 2.0's netlist
-for the cost-reduced SoC, on a 55% outline: die 177.174 x 127.17 um
+Release 2.1 is commit 7a31d40 (`make signoff`, run 22). It adds a second
+layout of release 2.0's netlist for the cost-reduced SoC, on a 55% outline: die 177.174 x 127.17 um
 (22,531 um2, 14.4% less than release 2.0), core 463 rows by 3,241 sites.
 Function, ports, pin order and cycle timing are release 2.0's, and no RTL
 changed. Its outline, pin places and clock latency are its own, so it is
@@ -111,8 +111,9 @@ over 100 ps.
 | scan shift, four-state check (own) | every chain | 16 chains, 10,541 registers; pass | same |
 
 Release 2.0's column is run 22's at 1 GHz, which equals run 20's, and the
-spare distance of its layout is measured for comparison only. Run 22
-gives the figures of both layouts at 900 MHz and by layer.
+spare distance of its layout is measured for comparison only. Run 22's
+record gives the cells by class, the row fill by band and the wire by
+layer of both layouts.
 
 What is open: the highest data transition, 98.3 ps in sign-off (94.8 ps by
 the flow's own report) against the 93 ps aim, is listed in
