@@ -14,8 +14,9 @@ each layout's two sign-offs in turn with 4 threads each, so that two
 sign-offs ran at a time, then the own checks of each layout, and the
 counter proof at the end. It started at 16:57. Synthesis and both flows
 took 20 minutes, and the 1 GHz sign-offs, two at a time, 95 to 100
-minutes each. The 900 MHz sign-offs had not ended when this record was
-written (19:10).
+minutes each, and the 900 MHz sign-offs about 90 minutes. The layout checks
+that follow the sign-offs had not ended when this record was written
+(20:40).
 
 Verdicts
 --------
@@ -27,12 +28,11 @@ configuration       layout                verdict
                                           antenna, levels and faults not
                                           applicable, record written
 ``yampa_rob_1g``    release 2.0, 1 GHz    SIGNOFF PASS, 29 passed, as above
-``yampa_rob_c``     derivative, 900 MHz   not ended when this was written
-``yampa_rob``       release 2.0, 900 MHz  not ended when this was written;
-                                          run 20 passed it on the same layout
+``yampa_rob_c``     derivative, 900 MHz   SIGNOFF PASS, 29 passed
+``yampa_rob``       release 2.0, 900 MHz  SIGNOFF PASS, 29 passed
 ==================  ====================  ===================================
 
-Sign-off wrote each layout's 1 GHz figures into ``runs/signoff.csv``.
+Sign-off wrote each configuration's figures into ``runs/signoff.csv``.
 
 Both layouts are the ones their records describe. Release 2.0's eight
 stage DEFs equal the digests recorded from a rebuild of 229da91 (``make
@@ -204,14 +204,14 @@ Release 2.0 against the derivative
      - 12,685.2 um2
      - 12,870.8 um2
    * - power on the workload, 1 GHz / 900 MHz
-     - 122.1 / 109.9 mW (900 MHz: run 20)
-     - 123.4 mW / not yet measured
+     - 122.1 / 109.9 mW
+     - 123.4 / 111.1 mW
    * - leakage
      - 1.36 mW
      - 1.42 mW
    * - setup, ``func_aged`` at SS, 1000 / 1111 ps
-     - +50.5 / +161.5 ps (1111 ps: run 20)
-     - +44.5 ps / not yet measured
+     - +50.5 / +161.5 ps
+     - +44.5 / +155.5 ps
    * - hold, ``func_aged`` at FF
      - +9.1 ps
      - +9.0 ps
@@ -225,8 +225,8 @@ Release 2.0 against the derivative
      - 2.40 / 2.30 %
      - 2.31 / 1.61 %
    * - static drop VDD / VSS, 900 MHz
-     - 2.16 / 2.07 % (run 20)
-     - not yet measured
+     - 2.16 / 2.07 %
+     - 2.08 / 1.45 %
    * - clk skew / insertion, SS and FF (own report)
      - 40.4 / 255.9 ps, 28.6 / 154.3 ps
      - 49.9 / 266.0 ps, 40.7 / 169.0 ps

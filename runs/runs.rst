@@ -218,5 +218,5 @@ sign-off. Each run has its record beside this table.
      - 0
      - 0 router violations, DRC and LVS pass
      - 82,224 / 97,812 and 96,924
-     - SIGNOFF PASS for ``yampa_rob_c_1g`` and ``yampa_rob_1g``; the 900 MHz
-       sign-offs had not ended when the record was written
+     - SIGNOFF PASS for ``yampa_rob_c_1g`` and ``yampa_rob_c``, SIGNOFF PASS
+       for ``yampa_rob_1g`` and ``yampa_rob``

@@ -47,6 +47,22 @@ yampa_rob_1g,setup_slack_ns,0.050548
 yampa_rob_1g,synth_cells,82224
 yampa_rob_1g,timed_endpoints,91100
 yampa_rob_1g,wire_length_um,895627
+yampa_rob_c,bench_cycles,3223
+yampa_rob_c,bench_dispatch_ops_per_cycle,4
+yampa_rob_c,bench_retire_ops_per_cycle,4
+yampa_rob_c,cell_area_um2,12870.8
+yampa_rob_c,core_area_um2,21878.5
+yampa_rob_c,die_area_um2,22531.2
+yampa_rob_c,excepted_endpoints,15404
+yampa_rob_c,exceptions,11
+yampa_rob_c,hold_slack_ns,0.009016
+yampa_rob_c,max_delays_ns,11.111
+yampa_rob_c,period_ns,1.111
+yampa_rob_c,power_mw,111.055
+yampa_rob_c,setup_slack_ns,0.155485
+yampa_rob_c,synth_cells,82224
+yampa_rob_c,timed_endpoints,91100
+yampa_rob_c,wire_length_um,947936
 yampa_rob_c_1g,bench_cycles,3223
 yampa_rob_c_1g,bench_dispatch_ops_per_cycle,4
 yampa_rob_c_1g,bench_retire_ops_per_cycle,4

@@ -25,10 +25,12 @@ signoff` from a clean checkout of commit 7a31d40 and built both layouts.
 At 1 GHz it gave SIGNOFF PASS for the compact derivative (`yampa_rob_c_1g`,
 29 checks passed) and for release 2.0 (`yampa_rob_1g`, 29 checks passed),
 and every own check of the flows passed on both layouts. Release 2.0's
-layout equals run 20's byte for byte, and run 20 signed it off at 900 MHz
-(`yampa_rob`, 29 checks passed, from ce8a281). The 900 MHz sign-offs of
-run 22 (`yampa_rob_c` and `yampa_rob`) had not ended when this was written,
-so the derivative is not yet signed off at 900 MHz. The derivative holds
+layout equals run 20's byte for byte. At 900 MHz run 22 gave SIGNOFF PASS
+for the derivative (`yampa_rob_c`, 29 checks passed) and SIGNOFF PASS for
+release 2.0 (`yampa_rob`, 29 checks passed). The layout checks that `make
+signoff` runs after the sign-offs had not ended when this was written; on
+the same derivative layout in the work tree they all passed (run 22's
+record). The derivative holds
 97,812 placed cells, spares included, under the ceiling of 98,000.
 
 Releases 1.2 and 1.3 are signed off, both from commit 2e3bea0. In run 16
@@ -103,14 +105,16 @@ over 100 ps.
 | spare groups, farthest register | 38 unused, 20 um | 38 unused, 19.44 um | 38 unused, 46.37 um (no aim) |
 | SLVT share | at most 25% | 10.7% | 8.2% |
 | standard cell area | no limit | 12,870.8 um2 | 12,685.2 um2 |
-| power on the workload, 1 GHz | no limit | 123.4 mW | 122.1 mW |
+| power on the workload, 1 GHz / 900 MHz | no limit | 123.4 / 111.1 mW | 122.1 / 109.9 mW |
+| setup, `func_aged` at SS, 900 MHz | 0 | +155.5 ps | +161.5 ps |
 | leakage | no limit | 1.42 mW | 1.36 mW |
 | static drop VDD / VSS, 1 GHz | 3% per rail | 2.31 / 1.61% | 2.40 / 2.30% |
+| static drop VDD / VSS, 900 MHz | 3% per rail | 2.08 / 1.45% | 2.16 / 2.07% |
 | signal wire | no limit | 947,936 um | 895,627 um |
 | timing models against the block (own) | within 3 ps | within 0.94 ps, both grades' constraints | within 0.86 ps |
 | scan shift, four-state check (own) | every chain | 16 chains, 10,541 registers; pass | same |
 
-Release 2.0's column is run 22's at 1 GHz, which equals run 20's, and the
+Release 2.0's column is run 22's, which equals run 20's, and the
 spare distance of its layout is measured for comparison only. Run 22's
 record gives the cells by class, the row fill by band and the wire by
 layer of both layouts.
@@ -118,10 +122,6 @@ layer of both layouts.
 What is open: the highest data transition, 98.3 ps in sign-off (94.8 ps by
 the flow's own report) against the 93 ps aim, is listed in
 `signoff/pending` after three attempts (run 21).
-The derivative's 900 MHz sign-off (`yampa_rob_c`) had not ended in run 22
-when this was written. Its limits are those of 1 GHz with a longer period,
-looser port budgets and 3 mW a macro, but until it passes the derivative is
-signed off at 1 GHz only.
 
 Release 2.0
 -----------
