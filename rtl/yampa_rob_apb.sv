@@ -30,6 +30,8 @@ module yampa_rob_apb
   localparam logic [11:0] ADDR_CONFLICT = 12'h010;
 
   logic [1:0]  ctrl;
+  logic [1:0]  settle;
+  logic        settled;
   logic        alive_synced;
   logic        is_id;
   logic        is_ctrl;
@@ -64,9 +66,22 @@ module yampa_rob_apb
     .q   (alive_synced)
   );
 
-  // Core register access through the handshake
+  // The synchronizers hold a sample taken after the APB reset from its second edge on.
+  // Until then a core register access waits, and no request starts.
+  always_ff @(posedge pclk) begin
+    if (prst) begin
+      settle <= '0;
+    end
+    else begin
+      settle <= {settle[0], 1'b1};
+    end
+  end
+
+  assign settled = settle[1];
+
+  // Core register access through the handshake, withdrawn when a core reset is seen
   assign open_transfer = apb_psel && !apb_pready;
-  assign csr_start = open_transfer && is_core && !pending && alive_synced && !csr_busy;
+  assign csr_start = open_transfer && is_core && settled && !pending && alive_synced && !csr_busy;
   assign csr_cancel = open_transfer && is_core && pending && !csr_done && !alive_synced;
 
   yampa_rob_handshake_src #(
@@ -116,7 +131,7 @@ module yampa_rob_apb
           apb_prdata <= csr_rsp;
         end
       end
-      else if (open_transfer && is_core && !alive_synced) begin
+      else if (open_transfer && is_core && settled && !alive_synced) begin
         apb_pready <= 1'b1;
         apb_pslverr <= 1'b1;
         pending <= 1'b0;
@@ -137,16 +152,17 @@ module yampa_rob_apb
     end
   end
 
-  // Send the configuration again after every transfer
+  // Send the configuration again after every transfer, and withdraw it while the
+  // core is seen in reset
   yampa_rob_handshake_src #(
     .REQ_W (2),
     .RSP_W (1)
   ) u_ctrl_handshake (
     .clk        (pclk),
     .rst        (prst),
-    .start      (1'b1),
+    .start      (settled),
     .start_data (ctrl),
-    .cancel     (1'b0),
+    .cancel     (!alive_synced),
     .busy       (ctrl_busy),
     .done       (ctrl_done),
     .done_data  (ctrl_done_data),

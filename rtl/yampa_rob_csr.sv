@@ -35,18 +35,22 @@ module yampa_rob_csr
   logic        cfg_count_en;
   logic        ctrl_strobe;
   logic [1:0]  ctrl_strobe_data;
+  logic        csr_armed;
+  logic        ctrl_armed;
 
   // verilator lint_off UNUSEDSIGNAL
   logic        ctrl_ack_data;
   // verilator lint_on UNUSEDSIGNAL
 
-  // Mark the core domain out of reset for the APB side
+  // Mark the core domain out of reset for the APB side. After a reset the flag stays low
+  // until both handshakes have seen their requests low, so the APB side withdraws any
+  // request that the reset met, however short the reset.
   always_ff @(posedge clk) begin
     if (rst) begin
       core_alive <= 1'b0;
     end
     else begin
-      core_alive <= 1'b1;
+      core_alive <= csr_armed && ctrl_armed;
     end
   end
 
@@ -63,7 +67,8 @@ module yampa_rob_csr
     .strobe_data (access_data),
     .rsp_data    (read_data),
     .ack         (csr_ack),
-    .ack_data    (csr_ack_data)
+    .ack_data    (csr_ack_data),
+    .armed       (csr_armed)
   );
 
   assign access_write = access_data[5];
@@ -155,7 +160,8 @@ module yampa_rob_csr
     .strobe_data (ctrl_strobe_data),
     .rsp_data    (1'b0),
     .ack         (ctrl_ack),
-    .ack_data    (ctrl_ack_data)
+    .ack_data    (ctrl_ack_data),
+    .armed       (ctrl_armed)
   );
 
   always_ff @(posedge clk) begin

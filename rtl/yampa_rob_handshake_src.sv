@@ -47,9 +47,9 @@ module yampa_rob_handshake_src #(
     end
   end
 
-  // Hold the request data while the request is up
+  // Load the request data only as the request rises, and hold it while the request is up
   always_ff @(posedge clk) begin
-    if (start && !busy) begin
+    if (start && !busy && !cancel) begin
       req_data <= start_data;
     end
   end

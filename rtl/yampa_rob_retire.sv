@@ -182,12 +182,13 @@ module yampa_rob_retire
     r1_group <= head;
   end
 
-  // Write the ARF, clear the alias table and the entry state
+  // Write the ARF, clear the alias table and the entry state. The first edge of a
+  // reset clears ret_valid, so it writes none of the run that it does not report.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       logic retiring;
       logic used;
-      retiring = r1_take[s] && r1_valid[s];
+      retiring = r1_take[s] && r1_valid[s] && !rst;
       used = dstm_rdata[16*s + 5];
       arf_wen[s] = retiring && used && r1_code[4*s +: 4] <= 4'd1;
       arf_waddr[5*s +: 5] = dstm_rdata[16*s +: 5];
