@@ -183,14 +183,15 @@ module yampa_rob_retire
   end
 
   // Write the ARF, clear the alias table and the entry state. The first edge of a
-  // reset clears ret_valid, so it writes none of the run that it does not report.
+  // reset clears ret_valid, so it writes none of the run to the ARF, which has no
+  // reset; the alias table and the entry state are reset at that edge anyway.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       logic retiring;
       logic used;
-      retiring = r1_take[s] && r1_valid[s] && !rst;
+      retiring = r1_take[s] && r1_valid[s];
       used = dstm_rdata[16*s + 5];
-      arf_wen[s] = retiring && used && r1_code[4*s +: 4] <= 4'd1;
+      arf_wen[s] = retiring && used && r1_code[4*s +: 4] <= 4'd1 && !rst;
       arf_waddr[5*s +: 5] = dstm_rdata[16*s +: 5];
       ret_clr_valid[s] = retiring && used;
       ret_clr_reg[5*s +: 5] = dstm_rdata[16*s +: 5];
