@@ -40,7 +40,9 @@ Design constants
    * - ``MAX_GROUPS``
      - 56
      - groups in flight at most; the other eight keep a retired group out
-       of reuse until every lookup made before its retirement has finished
+       of reuse until every lookup made before its retirement has finished.
+       A group stops counting toward ``MAX_GROUPS`` in the cycle before its
+       retirement completes on ``ret_*``
    * - ``QUEUE_DEPTH``
      - 8
      - entries of each bank's write queue, and credits of each bank
@@ -241,15 +243,18 @@ Dispatch
 --------
 
 A group is taken in every cycle in which ``disp_valid`` and ``disp_ready`` are
-both high. Any mix of slot-valid bits is allowed, including none. A group with
-no valid slot still takes a ROB group, leaves on ``opnd_*`` and retires without
-a report.
+both high. ``disp_valid`` and the offered group may change in any cycle in
+which the group is not taken. Any mix of slot-valid bits is allowed,
+including none. A group with no valid slot still takes a ROB group, leaves on
+``opnd_*`` and retires without a report.
 
 ``disp_ready`` comes from a register. It is low during reset, in the cycle in
 which ``ret_flush`` is high and after it as described under Flush, and while
 the block holds groups behind a bank-conflict stall or a full ROB. Because a
 one-group skid buffer sits behind the port, ``disp_ready`` falls one cycle
 after the stall that causes it, and a group offered in that cycle is taken.
+Outside reset and flush, ``disp_ready`` is low in cycle ``c`` exactly when two
+groups taken before ``c`` have not been renamed by cycle ``c-1``.
 
 Rename
 ------
@@ -260,12 +265,13 @@ register equal to the source register and ``disp_dst_used`` set. Earlier slots
 of the same group count as older. Invalid slots and slots with
 ``disp_dst_used`` low are never producers.
 
-Rename takes place in the cycle after the group is taken, cycle ``n+1`` for a
-group taken in cycle ``n``. An operation that retires on ``ret_*`` in cycle
-``n+1`` or earlier is no longer in flight for that group, so its value comes
-from the ARF. One that retires in cycle ``n+2`` or later is still the group's
-producer. A group waiting behind a stall is renamed later, and the same rule
-then holds from its rename cycle.
+A group taken in cycle ``n`` is renamed, and gets its ROB group, in the
+first cycle from ``n+1`` in which the group ahead of it has reached its first
+operand-read cycle and fewer than ``MAX_GROUPS`` groups are in flight; with no
+stall that is cycle ``n+1``. An operation that retires on ``ret_*`` in the
+rename cycle or earlier is no longer in flight for that group, so its value
+comes from the ARF. One that retires in a later cycle is still the group's
+producer.
 
 Operands
 --------
@@ -321,9 +327,10 @@ An operand whose producer's writeback has been taken in an earlier cycle,
 and which misses the result cache, needs a read of bank ``p % 4``. The read is
 served by the bank's write queue while the value has not yet drained, and by
 the bank's operand macro once it has. Operands that name the same producer
-share one read. Each bank serves one read a cycle, so a group whose reads need
-one bank ``k`` times stays ``k-1`` extra cycles in the block. A group that
-needs at most one read in each bank has no stall. Values in the result cache,
+share one read. Each bank serves one read a cycle, and the banks are read in
+parallel, so a group stays ``k-1`` extra cycles, where ``k`` is the largest
+number of reads it needs on one bank. A group that needs at most one read in
+each bank has no stall. Values in the result cache,
 values from the ARF and values taken from the writeback buses while the group
 is inside the block need no bank read. Bank conflicts change only the timing
 on ``opnd_*`` and ``disp_ready``; values and ready bits follow the table above
@@ -342,9 +349,10 @@ group ahead of it stalls. The lines follow these rules:
 - up to four inserts a cycle go, in bus order, to the least recently used
   lines, and an insert makes its line the most recently used;
 - a hit makes its line the most recently used, after the inserts of the same
-  cycle; an insert wins over a hit or an invalidation of the same line;
-- allocating a group invalidates every line of its four tags, and the
-  invalidated lines become the least recently used;
+  cycle; lines hit in the same cycle keep their order among themselves; an
+  insert wins over a hit or an invalidation of the same line;
+- allocating a group, in its rename cycle, invalidates every line of its four
+  tags, and the invalidated lines become the least recently used;
 - a flush or a core reset empties the cache;
 - with ``CTRL.CACHE_EN`` low, lookups miss and nothing is inserted, while
   invalidation and emptying go on.
@@ -379,8 +387,8 @@ A writeback presented in cycle ``W`` is judged in cycle ``W+1``:
      - outcome
    * - in flight, slot valid, no writeback taken yet
      - taken: the value and code become the entry's result
-   * - in flight and already written, or a second bus with the same tag in
-       the same cycle (the lowest bus is taken)
+   * - in flight, and already written or carried by a lower bus in the same
+       cycle
      - discarded, sets ``STATUS.WB_DUP``
    * - not in flight (never allocated, retired, flushed, or an invalid
        slot)
@@ -395,11 +403,12 @@ the cycle after the operation's operands left, or later.
 Retirement
 ----------
 
-Operations retire in program order. An operation retires no earlier than
-five cycles after its writeback was presented. In one cycle, only slots of the
-head group retire, lane ``s`` carrying slot ``s``, and the retiring slots form
-a run that starts at the first slot not yet retired. The run stops before the
-first operation that has no writeback yet and after the first operation whose
+Operations retire in program order. An operation can retire from six cycles
+after its writeback was presented, one cycle later for each older writeback
+of its bank still in the write queue. In one cycle, only slots of the head
+group retire, lane ``s`` carrying slot ``s``, and the retiring slots form a
+run that starts at the first slot not yet retired. The run stops before the
+first operation that cannot retire yet and after the first operation whose
 code is not zero. A group whose writebacks are all in retires in one cycle, so
 the block retires four operations a cycle in steady state.
 
@@ -468,7 +477,7 @@ Registers
 APB accesses use ``apb_paddr[11:0]``, word aligned. Registers in the APB
 domain end with ``apb_pready`` in the first access cycle. Registers in the
 core domain are reached through a request and acknowledge handshake, and end
-with ``apb_pready`` within 16 ``pclk`` cycles.
+with ``apb_pready`` within 16 ``pclk`` cycles of the setup phase.
 
 .. list-table::
    :header-rows: 1
@@ -506,7 +515,10 @@ with ``apb_pready`` within 16 ``pclk`` cycles.
      - 32-bit count, wrapping, of the extra cycles that bank ``b`` added to
        groups (one for each read of bank ``b`` beyond a group's first)
 
-Any other address ends with ``apb_pslverr`` high and reads 0. ``CTRL`` reaches
+Any other address ends in the first access cycle with ``apb_pslverr`` high
+and reads 0. A write to ``STATUS`` acts in the core cycle in which it reaches
+the core domain, and clears no error judged in that cycle or the one before.
+``CTRL`` reaches
 the core domain through the handshake within 16 ``pclk`` cycles of a write,
 and both fields are safe to change at any time: the cache never holds a stale
 line, whatever ``CACHE_EN`` does.
@@ -518,7 +530,8 @@ added an extra cycle in that cycle and ``COUNT_EN`` is high, else 0. Each read
 therefore returns exactly the extra cycles since the previous access, and
 counters read at intervals lose none. A write restarts the counter in the same
 way and ignores ``apb_pwdata``. Its count is lost, because ``apb_prdata`` is
-undefined for a write.
+undefined for a write. Extra cycles of a group that a flush discards may or
+may not be counted from cycle ``F`` on.
 
 An access to a core register reaches the core domain a fixed number of
 ``clk`` cycles after the ``pclk`` edge of its setup phase, the same for a read
@@ -535,7 +548,8 @@ Both resets are asynchronous at the pin, and each domain has a synchronizer
 that turns it into a synchronous reset. The core reset takes effect within three
 ``clk`` edges once ``rst_n`` is low, and ``rst_n`` must stay low for at least
 four ``clk`` cycles. After ``rst_n`` rises, ``disp_ready`` rises within four
-cycles, and a group offered in its first high cycle is taken.
+cycles, and a group offered in its first high cycle is taken. ``presetn`` must
+stay low for at least three ``pclk`` cycles.
 
 .. list-table::
    :header-rows: 1
