@@ -70,6 +70,8 @@ help:
 	@echo "make function           lock, design, bench, coverage and mutants of sign-off"
 	@echo "make proof              formal proof of u_csr's conflict counters [FORMAL_ENGINES='prove pdr']"
 	@echo "make proof-fails        each broken copy of u_csr fails its property"
+	@echo "make reset-windows      APB accesses around each reset against the interface page"
+	@echo "make reset-windows-fails  the reset window bench fails with each reset repair taken back"
 	@echo "make ci                 function checks, the counter proof, flow to placement, equivalence, early checks"
 	@echo "make handoff            hand-off views from the final layout into $(BUILD)/handoff"
 	@echo "make views-update       copy the built Liberty models into views/"
@@ -271,6 +273,7 @@ function: | $(KIT_STAMP)
 
 ci: function
 	$(MAKE) proof proof-fails
+	$(MAKE) reset-windows reset-windows-fails
 	$(MAKE) place
 	$(MAKE) equiv NETLIST=$(PLACED_NETLIST)
 	$(MAKE) early
@@ -293,6 +296,7 @@ signoff: kit synth
 	@status=0; \
 	$(MAKE) --no-print-directory -j $(words $(SIGNOFF_LAYOUTS)) $(SIGNOFF_LAYOUTS:%=signoff-layout-%) || status=1; \
 	$(MAKE) proof proof-fails || status=1; \
+	$(MAKE) reset-windows reset-windows-fails || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a stage, sign-off or an own check failed"; fi; \
 	exit $$status
 

@@ -99,9 +99,10 @@ of ``presetn``'s at the slow aged corner (run 20, the router's timer). The model
 pins their capacitance and no timing arc, so you time them as asynchronous
 inputs in your own reset tree. Hold ``rst_n`` low for at least four
 ``clk`` cycles. Either reset may come alone, in mid-traffic, and the interface
-page states what each one clears. While the core is in reset, ``disp_ready``
-is low, writebacks are ignored, and an APB access to a core register ends
-with ``apb_pslverr``. In scan, ``test_mode`` makes both resets follow their
+page states what each one clears and how APB accesses end around it, in
+``pclk`` edges; hold ``presetn`` low for at least three ``pclk`` cycles.
+While the core is in reset, ``disp_ready`` is low and writebacks are
+ignored. In scan, ``test_mode`` makes both resets follow their
 pins, and ``scan_en`` enables every clock gate. There are 16 chains, 15 on
 ``clk`` and chain 15 on ``pclk``.
 

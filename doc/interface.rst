@@ -477,7 +477,8 @@ Registers
 APB accesses use ``apb_paddr[11:0]``, word aligned. Registers in the APB
 domain end with ``apb_pready`` in the first access cycle. Registers in the
 core domain are reached through a request and acknowledge handshake, and end
-with ``apb_pready`` within 16 ``pclk`` cycles of the setup phase.
+with ``apb_pready`` within 16 ``pclk`` cycles of the setup phase, apart from
+the cycles after a reset that Resets states.
 
 .. list-table::
    :header-rows: 1
@@ -534,10 +535,12 @@ undefined for a write. Extra cycles of a group that a flush discards may or
 may not be counted from cycle ``F`` on.
 
 An access to a core register reaches the core domain a fixed number of
-``clk`` cycles after the ``pclk`` edge of its setup phase, the same for a read
-and a write. The phase of the two clocks can move it by one cycle. An access
-that follows the previous core register access with fewer than two idle
-``pclk`` cycles between them can reach the core domain later, never earlier.
+``clk`` cycles after the ``pclk`` edge of its setup phase, or after the fifth
+``pclk`` edge after ``presetn`` rises if it is set up before that edge, the
+same for a read and a write. The phase of the two clocks can move it by one
+cycle. An access that follows the previous core register access with fewer
+than two idle ``pclk`` cycles between them can start late, and then reach the
+core domain later, never earlier.
 A group that meets no stall from the groups ahead of it adds its extra cycles
 in fixed cycles after it is taken, whichever bank they come from.
 
@@ -549,7 +552,9 @@ that turns it into a synchronous reset. The core reset takes effect within three
 ``clk`` edges once ``rst_n`` is low, and ``rst_n`` must stay low for at least
 four ``clk`` cycles. After ``rst_n`` rises, ``disp_ready`` rises within four
 cycles, and a group offered in its first high cycle is taken. ``presetn`` must
-stay low for at least three ``pclk`` cycles.
+stay low for at least three ``pclk`` cycles. Edges below are rising ``pclk``
+edges, counted from the change of the reset pin, with ``clk`` at 900 MHz or
+1 GHz.
 
 .. list-table::
    :header-rows: 1
@@ -563,14 +568,26 @@ stay low for at least three ``pclk`` cycles.
        counters clear. The ARF, the APB registers and ``CTRL`` keep their
        values; the core takes ``CTRL`` again within 16 ``pclk`` cycles of
        the end of the reset, and uses the reset value 0x3 until then.
-       Writebacks during the reset are ignored. An APB access to a core
-       register during the reset ends with ``apb_pslverr`` high.
+       Writebacks during the reset are ignored. Core register accesses:
+       one in progress when ``rst_n`` falls ends with ``apb_pslverr`` high,
+       or as if the reset came after it. One set up while ``rst_n`` is low
+       ends with ``apb_pslverr`` high. One set up from the fourth edge after
+       the fall up to the second edge after the rise ends so in its first
+       access cycle. Later ones may end either way up to the fourth edge
+       after the rise or the seventh after the fall, whichever is later,
+       and work from then on. An access that starts late (Registers) counts
+       from the edge at which it starts. APB registers answer throughout.
    * - ``presetn`` alone
      - ``CTRL`` returns to 0x3 and the core takes it within 16 ``pclk``
        cycles of the end of the reset, between two groups. ``apb_pready``
-       is low from the third ``pclk`` edge after ``presetn`` falls until
-       the reset ends. An access cut short by the reset may or may
-       not take effect. The core side keeps running.
+       is low from the third edge after ``presetn`` falls until the reset
+       ends. An access cut short by the reset may or may not take effect.
+       The core side keeps running. After ``presetn`` rises, an access is
+       held with ``apb_pready`` low and ends as usual, with no
+       ``apb_pslverr`` from the reset: an APB register access set up
+       before the third edge ends at the fourth edge, and a core register
+       access set up before the fifth edge starts at the fifth edge, as
+       one set up there. Later accesses start at their setup edge.
 
 Test
 ----

@@ -132,11 +132,18 @@ Units
    * - ``yampa_rob_fill``
      - fill bus register stage
    * - ``yampa_rob_apb``
-     - APB slave in ``pclk``, ``ID`` and ``CTRL``, handshake masters
+     - APB slave in ``pclk``, ``ID`` and ``CTRL``, handshake masters; holds
+       core register accesses until its synchronizers hold samples from
+       after the APB reset, and withdraws both requests while the core is
+       seen in reset
    * - ``yampa_rob_csr``
-     - core-side ``STATUS`` and ``CONFLICT`` registers, ``CTRL`` receiver
+     - core-side ``STATUS`` and ``CONFLICT`` registers, ``CTRL`` receiver,
+       the core-alive flag, low after a core reset until both handshakes
+       have seen their requests low
    * - ``yampa_rob_handshake_src``, ``yampa_rob_handshake_dst``
-     - four-phase request and acknowledge with held data
+     - four-phase request and acknowledge with held data; after a reset the
+       acknowledging side serves no request until it has seen the request
+       low
    * - ``yampa_rob_sync``
      - two-register synchronizer
    * - ``yampa_rob_reset_sync``

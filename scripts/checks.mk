@@ -169,3 +169,53 @@ check-pin-sequence-fails:
 	@cat $(PIN_BAD_DIR)/check.log
 	@grep -q '^CHECK FAIL pin_sequence' $(PIN_BAD_DIR)/check.log || { echo "FAIL: the pin sequence check stopped without a result"; exit 1; }
 	@echo "the pin sequence check failed on two swapped ports, as it must"
+
+# APB accesses around each reset, against the interface page's Resets
+# section: tb/reset_windows_tb.sv on the RTL at both clk periods. The
+# failing case runs it on copies of the RTL with one repair taken back each,
+# and requires each to fail.
+RESET_WINDOWS_DIR     ?= $(BUILD)/reset-windows
+RESET_WINDOWS_PERIODS ?= 1.0 1.111
+reset_windows_run = \
+  printf '%s\n' $(sort $(wildcard models/*.sv)) $(addprefix $(2)/,$(notdir $(RTL_FILES))) tb/reset_windows_tb.sv > $(1)/files.f; \
+  failed=0; \
+  for period in $(RESET_WINDOWS_PERIODS); do \
+    log=$(1)/run_$$period.log; \
+    SIM_SEED=$(CHECK_SEED) $(SIM_RUN) $(1)/files.f reset_windows_tb $$log rtl +period_ns=$$period > /dev/null 2>&1; status=$$?; \
+    summary=$$(grep -E '^reset_windows: [0-9]+ trials, [0-9]+ failures$$' $$log | tail -1); \
+    if [ $$status -eq 0 ] && [ -n "$$summary" ] && echo "$$summary" | grep -q ', 0 failures$$' && ! grep -q 'reset_windows FAIL' $$log; \
+      then echo "reset windows at $$period ns: PASS, $$summary"; \
+      else echo "reset windows at $$period ns: FAIL, $${summary:-no summary}, exit $$status, log $$log"; grep -m 3 'reset_windows FAIL' $$log; failed=1; fi; \
+  done
+
+.PHONY: reset-windows reset-windows-fails
+reset-windows:
+	@rm -rf $(RESET_WINDOWS_DIR)/rtl && mkdir -p $(RESET_WINDOWS_DIR)/rtl && cp $(RTL_FILES) $(RESET_WINDOWS_DIR)/rtl/
+	@$(call reset_windows_run,$(RESET_WINDOWS_DIR),$(RESET_WINDOWS_DIR)/rtl); \
+	  if [ $$failed -ne 0 ]; then echo "CHECK FAIL reset_windows"; exit 1; fi; echo "CHECK PASS reset_windows"
+
+# Each repair taken back: file, the line of the repair, the line without it
+RESET_WINDOWS_MUTANTS := settle armed alive
+reset_windows_settle := yampa_rob_apb.sv|assign settled = settle[1];|assign settled = 1'b1;
+reset_windows_armed  := yampa_rob_handshake_dst.sv|assign strobe = req_synced && !ack && armed;|assign strobe = req_synced && !ack;
+reset_windows_alive  := yampa_rob_csr.sv|core_alive <= csr_armed && ctrl_armed;|core_alive <= 1'b1;
+
+reset-windows-fails:
+	@status=0; \
+	for name in $(RESET_WINDOWS_MUTANTS); do \
+	  case $$name in \
+	    settle) mutant="$(reset_windows_settle)";; \
+	    armed) mutant="$(reset_windows_armed)";; \
+	    alive) mutant="$(reset_windows_alive)";; \
+	  esac; \
+	  file=$${mutant%%|*}; rest=$${mutant#*|}; repair=$${rest%%|*}; broken=$${rest#*|}; \
+	  dir=$(RESET_WINDOWS_DIR)/fails/$$name; rm -rf $$dir && mkdir -p $$dir/rtl && cp $(RTL_FILES) $$dir/rtl/; \
+	  REPAIR="$$repair" BROKEN="$$broken" python3 -c 'import os, sys; p = sys.argv[1]; s = open(p).read(); r = os.environ["REPAIR"]; \
+	    n = s.count(r); sys.exit("the repair line occurs %d times in %s" % (n, p)) if n != 1 else open(p, "w").write(s.replace(r, os.environ["BROKEN"]))' $$dir/rtl/$$file \
+	    || { echo "reset-windows-fails: $$name: cannot take the repair back"; status=1; continue; }; \
+	  out=$$($(call reset_windows_run,$$dir,$$dir/rtl); exit $$failed); run_status=$$?; echo "$$out" | sed "s/^/  $$name: /"; \
+	  if [ $$run_status -eq 0 ]; then echo "reset-windows-fails: $$name: the bench passed without the repair"; status=1; \
+	  elif echo "$$out" | grep -q 'no summary'; then echo "reset-windows-fails: $$name: the bench stopped without a result"; status=1; \
+	  else echo "reset-windows-fails: $$name: the bench failed without the repair, as it must"; fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "CHECK FAIL reset_windows_fails"; exit 1; fi; echo "CHECK PASS reset_windows_fails"

@@ -125,12 +125,12 @@ reason = "both resets are asynchronous at their pins and reach only their two-re
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.u_csr_handshake.req", "u_apb.u_ctrl_handshake.req", "u_csr.u_csr_handshake.ack", "u_csr.u_ctrl_handshake.ack", "u_csr.core_alive"]
-reason = "four-phase request and acknowledge of the register and configuration handshakes, and the core-alive flag, each through a two-register synchronizer"
+reason = "four-phase request and acknowledge of the register and configuration handshakes, and the core-alive flag, each through a two-register synchronizer; the APB side starts no request and answers no core register access until its synchronizers hold samples taken after the APB reset"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.u_csr_handshake.req_data*", "u_apb.u_ctrl_handshake.req_data*", "u_csr.u_csr_handshake.ack_data*"]
-reason = "held while the request or acknowledge is high, and read on the far side only after the synchronized request or acknowledge"
+reason = "loaded only as the request or acknowledge rises and held while it is high, and read on the far side only after the synchronized request or acknowledge; after a reset the acknowledging side serves a request only once it has seen the request low, so no reset reloads the response under a sampling edge"
 
 # Power comes from the bench's workload run, which takes its clock period
 # from the design description's 900 MHz figure. It runs here at the 1 GHz
