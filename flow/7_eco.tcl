@@ -572,6 +572,32 @@ if {$slow_data_pins > 0} {
   }
   global_route -start_incremental
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+
+  # A driver that the repair could not mend, such as an OAI221xp5, which has
+  # no larger twin, gets a buffer beside it, so that it drives a short stub
+  # and the buffer drives the wire. In the run after the reset repair one
+  # such gate drove 139 ps into the buffer that the repair had put at the
+  # far end of its net.
+  tee -variable slews -quiet {report_check_types -max_slew -violators -digits 1}
+  set stub_nets [dict create]
+  foreach line [split $slews "\n"] {
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+} $line -> pin limit slew] || $limit <= $eco_clock_slew} {
+      continue
+    }
+    set net [get_nets -of_objects [get_pins $pin]]
+    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    if {$driver ne ""} {
+      dict set stub_nets [get_full_name $net] [get_full_name [get_cells -of_objects $driver]]
+    }
+  }
+  dict for {name driver} $stub_nets {
+    set inst [[block] findInst $driver]
+    set box [$inst getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    insert_buffer -buffer_cell $eco_stub_buffer -net $name -location [list $x $y] -buffer_name stub
+    puts "stub buffer beside $driver, a [[$inst getMaster] getName], on $name"
+  }
   foreach inst [[block] getInsts] {
     set name [$inst getName]
     if {!([dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst])

@@ -16,6 +16,10 @@ set eco_clock_slew_margin 15
 set eco_data_slew_target 92
 set eco_sizing_rounds 2
 
+# Buffer put beside a data driver that still misses the slew limit after
+# the repair on the ECO's routes
+set eco_stub_buffer BUFx4_ASAP7_75t_R
+
 # Clock drivers are sized up this ladder where their sinks miss the clock
 # slew limit, since repair_design leaves clock nets alone.
 set eco_clock_ladder {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
