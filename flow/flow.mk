@@ -222,8 +222,9 @@ flow-picture: $(FLOW_DIR)/reports/placement.png $(FLOW_DIR)/reports/layout.png \
 flow-clean:
 	rm -rf $(FLOW_DIR)
 
-# Release 2.0's stage DEFs against their recorded digests. The digest file
-# is written by 'make layout-digests' from a build that equals release 2.0.
+# A layout's stage DEFs against their recorded digests. The digest file is
+# written by 'make layout-digests' from the build of the release that the
+# README names (release 2.2 for yampa_rob).
 LAYOUT_DIGESTS ?= flow/layouts/$(LAYOUT).sha256
 LAYOUT_DIGEST_STAGES ?= 1_floorplan 2_power 3_scan 4_place 5_cts 6_route 6_final 7_eco
 .PHONY: check-layout-digest check-layout-digest-fails layout-digests
