@@ -138,6 +138,16 @@ foreach inst [macro_insts] {
   $strip setMaxDensity $pin_strip_density
 }
 
+# Keep global placement out of the listed boxes, where wires that pass a
+# macro column need the room (layout settings, {x0 y0 x1 y1 density} in um
+# and percent). Like the pin strips, they only steer global placement.
+foreach box $channel_blockages {
+  lassign $box x0 y0 x1 y1 density
+  set channel [odb::dbBlockage_create [block] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+  $channel setMaxDensity $density
+  puts "channel blockage: {$x0 $y0 $x1 $y1} um at $density %"
+}
+
 # Fence the fill bus flops at mid height in the east band
 set fill_x0 [expr {$core_x1 - $east_band_width + ($east_band_width - $fill_channel_width) / 2.0}]
 set fill_x1 [expr {$fill_x0 + $fill_channel_width}]

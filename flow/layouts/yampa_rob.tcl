@@ -67,6 +67,10 @@ set spare_regions {
   west_band    1.1   1.1 116.2 135.8  23.0 22.5
 }
 
+# Boxes that global placement keeps nearly free of cells, for the wires
+# past a macro column, as {x0 y0 x1 y1 density} in um and percent: none
+set channel_blockages {}
+
 # Mean clock arrival at the clk port registers in release 1.3, in ps, which
 # the SoC's tree is balanced to. The clock tree report measured both on
 # release 1.3's routed layout in run 18.

@@ -56,6 +56,19 @@ set m8_offset 2.7
 set m9_pitch 10.0
 set m9_offset 5.0
 
+# Boxes that global placement keeps nearly free of cells, as {x0 y0 x1 y1
+# density} in um and percent. The 4.3 um channel under macro column A and
+# the column's south-west corner carry the wires that pass the column at
+# its foot. On the netlist of the reset repairs, with cells in the channel,
+# detailed routing left 20 to 55 shorts there, most on M6, and two gated
+# clock trunks that pass the corner were routed again round after round;
+# cutting the global router's capacity there moved the trunks or the
+# shorts instead (run 23, trials A to D). With the channel kept free the
+# routes closed (trial E).
+set channel_blockages {
+  {113.6 0.0 126.3 4.32 5}
+}
+
 # Spare grid by region: name, box x0 y0 x1 y1 and pitch x y, in um. The
 # grid keeps every register within 20 um of a group centre. The west band
 # is split around the destination macro and its pin strip, and the fill
