@@ -85,9 +85,12 @@ check-spares-fails:
 # The port arrival comparison has to fail on a layout whose tree moved, here
 # the final layout with its clock root buffer made smaller. The bad database
 # keeps the stage's name, so that the report takes it as routed and reads
-# the stage's parasitics, which still fit because no wire moved.
+# the stage's parasitics, which still fit because no wire moved. A BUFx2
+# moves the port registers beyond the 5 ps at both corners; on release
+# 2.2's layout, 2.9 ps early at FF, a BUFx4 put them at +5.0 ps there,
+# which the check passes.
 CLOCK_ARRIVAL_BAD_DIR ?= $(CHECKS_DIR)/clock_arrival_bad
-CLOCK_ROOT_MASTER     ?= BUFx4_ASAP7_75t_L
+CLOCK_ROOT_MASTER     ?= BUFx2_ASAP7_75t_L
 .PHONY: check-clock-arrival-fails
 check-clock-arrival-fails:
 	@test -f $(FLOW_DIR)/7_eco.odb -a -f $(FLOW_DIR)/7_eco.spef || { echo "FAIL: no 7_eco.odb and 7_eco.spef in $(FLOW_DIR)"; exit 1; }
