@@ -50,14 +50,14 @@ synchronizer output entered the rename compare cone and the result cache
 behind it. Synthesis made ``rst -> u_result_cache.order_q`` its worst path
 (-128.6 ps at 900 MHz), and timing-driven global placement followed it:
 
-===============================  ================  ================  ==============
-derivative placement             placed HPWL (um)  repair buffers    final cells
-===============================  ================  ================  ==============
-release 2.1 netlist (run 22)     692,314           11,468            97,812
-reset in ``retiring``            786,061           13,344            99,650
-reset in the ARF write only      688,405           10,675            see below
-release 2.1 retirement, rest new 714,113           11,838            not routed
-===============================  ================  ================  ==============
+=================================  ================  ================  ==============
+derivative placement               placed HPWL (um)  repair buffers    final cells
+=================================  ================  ================  ==============
+release 2.1 netlist (run 22)       692,314           11,468            97,812
+reset in ``retiring``              786,061           13,344            99,650
+reset in the ARF write only        688,405           10,675            see below
+release 2.1 retirement, rest new   714,113           11,838            not routed
+=================================  ================  ================  ==============
 
 The first layout also failed seven clock pins over 60 ps, and the
 full-size layout took 13 % more vertical wire. The alias table and the
@@ -142,3 +142,71 @@ reports (7_eco, 1 GHz aged constraints): setup +54.8 ps, hold +9.0 ps,
 at SS, highest clock transition 59.6 ps, highest data transition 97.0 ps
 at SS. A clean checkout of fb7ed85 and 00874dc rebuilt the same stage DEFs
 as trial E (compared by digest, floorplan to ECO).
+
+First sign-offs
+---------------
+
+On the first machine the full-size layout was signed off from a clean
+checkout of a6587dd (``make signoff SIGNOFF_LAYOUTS=yampa_rob``): SIGNOFF
+PASS for ``yampa_rob_1g`` and ``yampa_rob``, with the figures below. Its
+own checks passed but for one failing case: on the layout with its clock
+root swapped for a BUFx4 the clock arrival check failed at SS (+12.0 ps)
+but passed at FF (+5.0 ps), so the make exited 1. With a BUFx2 (a037a23)
+the check fails at both corners (+21.9 and +7.5 ps). The derivative's two
+sign-offs were started by hand from a clean checkout of 00874dc, beside
+the full-size 900 MHz sign-off: ``yampa_rob_c`` passed, and
+``yampa_rob_c_1g`` was killed for want of memory with three sign-offs
+running at once. Its restart was cut off when that machine was shut down,
+and the build folders went with it; only the figures in this record
+remain of those runs.
+
+Release sign-off
+----------------
+
+On a new machine, from a clean checkout of a037a23 with an empty build
+folder::
+
+   make signoff SIGNOFF_ARGS=--record
+
+Both layouts ran side by side (8 and 7 flow threads, sign-offs with 4
+threads, two at a time). The full-size layout's stage DEFs equal the
+digests recorded at 4d86772 (``make check-layout-digest``), and its
+figures equal the first machine's to the last digit. The make exited 0.
+Sign-off wrote each configuration's figures into ``runs/signoff.csv``.
+
+==================  ====================  ===================================
+configuration       layout                verdict
+==================  ====================  ===================================
+``yampa_rob_1g``    full-size, 1 GHz      SIGNOFF PASS, 29 passed; frozen,
+                                          antenna, levels, faults and record
+                                          not applicable
+``yampa_rob``       full-size, 900 MHz    SIGNOFF PASS, 29 passed, as above
+``yampa_rob_c_1g``  derivative, 1 GHz     SIGNOFF PASS, 29 passed, as above
+``yampa_rob_c``     derivative, 900 MHz   SIGNOFF PASS, 29 passed, as above
+==================  ====================  ===================================
+
+=====================================  =====================  =====================
+figure (sign-off)                      full-size              derivative
+=====================================  =====================  =====================
+setup, ``func_aged`` at SS, 1 GHz      +6.5 ps                +55.5 ps
+setup, ``func_aged`` at SS, 900 MHz    +117.5 ps              +160.2 ps
+hold, ``func_aged`` at FF              +6.9 ps                +9.0 ps
+highest data slew at SS                97.3 ps                96.9 ps
+power on the workload, 1 GHz / 900     124.5 / 112.1 mW       123.1 / 110.9 mW
+leakage                                1.34 mW                1.32 mW
+static drop VDD / VSS, 1 GHz           2.39 / 2.30 %          2.30 / 1.61 %
+static drop VDD / VSS, 900 MHz         2.16 / 2.07 %          2.07 / 1.45 %
+standard cell area                     13,149.3 um2           12,939.8 um2
+signal wire                            969,305 um             933,990 um
+=====================================  =====================  =====================
+
+Own checks after sign-off: scan shift and four-state pass on both layouts
+(16 of 16 chains); the derivative's models are within 0.84 ps under either
+grade's constraints; every register of the derivative is within 19.04 um
+of a spare group; the transition, spare, digest, view, pin sequence, pin
+pitch and clock arrival checks fail on their bad inputs, as they must; the
+counter proof, its ten broken copies, the reset window bench and its three
+failing cases pass.
+
+CI (``.ci/run`` with an empty HOME, clean clone of a037a23, first machine)
+passed in 917 s.

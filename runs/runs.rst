@@ -220,3 +220,15 @@ sign-off. Each run has its record beside this table.
      - 82,224 / 97,812 and 96,924
      - SIGNOFF PASS for ``yampa_rob_c_1g`` and ``yampa_rob_c``, SIGNOFF PASS
        for ``yampa_rob_1g`` and ``yampa_rob``
+   * - 23
+     - release 2.2: the reset repairs; both layouts laid out again, the
+       derivative after six routing trials; ``make signoff`` of the
+       full-size layout and the derivative's two sign-offs side by side,
+       from clean checkouts
+     - +6.5 (full-size) and +55.5 ps (derivative) at 1 GHz (sign-off)
+     - 0
+     - 6.9 and 9.0
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 81,716 / 97,807 and 97,129
+     - SIGNOFF PASS for ``yampa_rob_1g``, ``yampa_rob``, ``yampa_rob_c_1g`` and ``yampa_rob_c`` from one clean checkout of a037a23, and every own check

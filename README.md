@@ -8,30 +8,27 @@ from four writeback buses and retires up to four operations into a 32 x 64-bit
 architectural register file. It also carries the load-store unit's 288-bit L2
 fill bus through one register stage. The block is hardened flat on ASAP7 as
 `yampa_rob`, with nine 64 x 64 1R1W register file macros, and is placed
-twelve times in the SoC. It has two layouts of the one netlist, release
-2.0 and the compact derivative of release 2.1, and each serves two speed
-grades at SS, 0.63 V, 100 C: 1 GHz and 900 MHz.
+twelve times in the SoC. It has two layouts of one netlist, the full-size layout
+of release 2.0 and the compact derivative of release 2.1, and each serves
+two speed grades at SS, 0.63 V, 100 C: 1 GHz and 900 MHz. Release 2.2
+repairs three reset bugs in the RTL and lays both layouts out again.
 
-![Floorplan of release 2.0 (run 20): the placed cells coloured by the unit they belong to (a cell without a unit in its name takes the unit of most of its neighbours in the netlist), the 38 spare cell groups in magenta, the destination macro at the top of the west band, the operand and retirement macro columns with the logic band between them, and the east band with the fill channel and its fence](doc/floorplan.png)
+![Floorplan of release 2.2's full-size layout (run 23): the placed cells coloured by the unit they belong to (a cell without a unit in its name takes the unit of most of its neighbours in the netlist), the 38 spare cell groups in magenta, the destination macro at the top of the west band, the operand and retirement macro columns with the logic band between them, and the east band with the fill channel and its fence](doc/floorplan.png)
 
-The routed layout of release 2.0, with the supply wires left out, is in
-`doc/layout.png`, and release 1.3's floorplan, with the spare cells that its
+The routed full-size layout of release 2.2, with the supply wires left out,
+is in `doc/layout.png`, and release 1.3's floorplan, with the spare cells that its
 change uses in yellow, in `doc/floorplan_1.3.png`. The compact derivative's
-floorplan and routed layout (run 22) are in `doc/floorplan_c.png` and
+floorplan and routed layout (run 23) are in `doc/floorplan_c.png` and
 `doc/layout_c.png`.
 
-**Sign-off state.** Run 22 (`runs/22-release-2.1-signoff.rst`) ran `make
-signoff` from a clean checkout of commit 7a31d40 and built both layouts.
-At 1 GHz it gave SIGNOFF PASS for the compact derivative (`yampa_rob_c_1g`,
-29 checks passed) and for release 2.0 (`yampa_rob_1g`, 29 checks passed),
-and every own check of the flows passed on both layouts. Release 2.0's
-layout equals run 20's byte for byte. At 900 MHz run 22 gave SIGNOFF PASS
-for the derivative (`yampa_rob_c`, 29 checks passed) and SIGNOFF PASS for
-release 2.0 (`yampa_rob`, 29 checks passed). The layout checks that `make
-signoff` runs after the sign-offs had not ended when this was written; on
-the same derivative layout in the work tree they all passed (run 22's
-record). The derivative holds
-97,812 placed cells, spares included, under the ceiling of 98,000.
+**Sign-off state.** Release 2.2 is commit a037a23, signed off in run 23
+(`runs/23-release-2.2.rst`). `make signoff SIGNOFF_ARGS=--record` from a
+clean checkout of that commit, with an empty build folder, built both
+layouts and gave SIGNOFF PASS (29 checks passed) for each of
+`yampa_rob_1g`, `yampa_rob`, `yampa_rob_c_1g` and `yampa_rob_c`; every own
+check of both layouts, the counter proof and the reset window bench passed,
+and the make exited 0. Release 2.1's sign-offs (run 22) stand for commit
+7a31d40 and no longer for the mainline.
 
 Releases 1.2 and 1.3 are signed off, both from commit 2e3bea0. In run 16
 (`runs/16-release-1.2-and-1.3.rst`), `make signoff` from a clean checkout of
@@ -49,12 +46,92 @@ report, a review or a failing test. In commit a862777 every fill bus bit is
 registered every cycle, after review finding R17 showed stale data. Releases
 1.1 and 1.2 change no RTL and no synthesis setting. Release 1.3's change of
 `u_csr` was a patch applied to a copy, and release 2.0 folds it into the
-sources. The outline follows from 47% on the synthesized scan netlist at 1.4 to 1:
+sources. Release 2.2 changes retirement, the APB slave, `u_csr` and the
+handshakes for three reset bugs that bench runs found (commits b7553a3 and
+b88f4ed). The patches and scripts of release 1.3's metal-only ECO stay in
+`eco/`, outside the build; they run at commit 2e3bea0. The outline follows from 47% on the synthesized scan netlist at 1.4 to 1:
 
 | item | width (um) | height (um) | area (um2) |
 | --- | --- | --- | --- |
 | die | 191.8 | 137.2 | 26,308 |
 | core | 189.6 | 135.0 | 25,602 |
+
+Release 2.2: the reset repairs
+------------------------------
+
+Release 2.2 mends three bugs where a reset meets traffic, in one RTL change
+set, and lays out both layouts again in all layers from it.
+
+- Retirement. The first `clk` edge of a core reset wrote the ARF for the
+  run that R1 held while it cleared `ret_valid`, so after a warm reset the
+  ARF held results that `ret_*` never reported. The R1 ARF write now
+  carries the reset (`yampa_rob_retire`); the alias table and the entry
+  state are reset at that edge anyway.
+- APB reset. The `core_alive` synchronizer and both acknowledge
+  synchronizers were cleared by the APB reset, so a core register access
+  in the first three `pclk` cycles after `presetn` ended with PSLVERR. The
+  APB side now holds core register accesses and both handshake starts
+  until its synchronizers hold samples taken after its reset.
+- Core reset. A four-cycle `rst_n` pulse could pass unseen by the APB
+  side, and the core then served a still-high request again and reloaded
+  `ack_data` under the APB side's sampling edge. After a reset the
+  acknowledging side now serves no request until it has seen the request
+  low, and `core_alive` stays low until both handshakes have; the APB side
+  withdraws what the reset met (the access ends with PSLVERR, the
+  configuration request is raised again). The requesting side loads its
+  request data only as the request rises.
+
+The interface page's Resets section gives, in `pclk` edges from the edges
+of each reset pin, which core register accesses end with PSLVERR, which
+may end either way and from when accesses work again, and for how long an
+access is held after `presetn` rises. The locked bench and model fail the
+reset runs on release 2.1's RTL and pass all twelve runs on release 2.2's;
+`make reset-windows` checks the page's leaving-reset rules on the RTL, and
+`make reset-windows-fails` sees that bench fail with each repair taken back
+(run 23). The counter proof passes again on the new `u_csr`.
+
+In the first layout of the change the reset reached the alias clear too,
+and timing-driven placement followed the new path: the derivative's placed
+wire rose 13.5 % and its cell count went over the ceiling. Qualifying only
+the ARF write brought it back (run 23). The ECO now puts a buffer beside a
+data driver that its slew repair cannot mend, which one OAI221xp5 of the
+full-size layout needed. The derivative's first routed layout of the
+repaired netlist did not close at the foot of macro column A, where 20 to
+55 shorts, most on M6, stayed around the column's south-west corner and
+two gated clock trunks were routed again round after round; cutting the
+global router's capacity there moved the trunks or the shorts (run 23,
+trials A to D). The floorplan now takes boxes from the layout settings that
+global placement keeps nearly free of cells, and the derivative lists the
+channel under column A (trial E). Release 2.2 keeps every outline, macro
+place, pin and pin order: each layout's LEF and pin order equal release
+2.1's, and its four timing models are new (`views/`, `views/yampa_rob_c/`).
+The full-size layout's stage DEFs are recorded as release 2.2's digests
+(`make check-layout-digest`).
+
+| figure (run 23, sign-off unless it says own) | requirement or aim | full-size layout | derivative |
+| --- | --- | --- | --- |
+| setup, `func_aged` at SS, 1 GHz | 0 | +6.5 ps | +55.5 ps |
+| setup, `func_aged` at SS, 900 MHz | 0 | +117.5 ps | +160.2 ps |
+| hold, `func_aged` at FF | at least +9 ps (aim) | +6.9 ps | +9.0 ps |
+| highest data transition, 1 GHz | at most 100 ps, 92 to 93 ps aim | 97.3 ps (own 96.6 ps) | 96.9 ps |
+| highest clock transition (own report) | at most 60 ps | 53.3 ps | 59.6 ps |
+| skew / insertion at SS (own report) | 80 / 350 ps | 47.1 / 263.6 ps | 49.8 / 261.4 ps |
+| port register clock arrival against 1.3, SS / FF (own) | within 5 ps | -3.4 / -2.9 ps | no reference |
+| clock trunk layers (own) | M5 and M6 | no trunk wire off them | same |
+| placed cells, spares included | at most 98,000 | 97,807 | 97,129 |
+| spare groups (own) | 38 unused | 38 unused | 38 unused, every register within 19.04 um |
+| SLVT share (own) | at most 25 % | 7.04 % | 6.74 % |
+| standard cell area | no limit | 13,149.3 um2 | 12,939.8 um2 |
+| power on the workload, 1 GHz / 900 MHz | no limit | 124.5 / 112.1 mW | 123.1 / 110.9 mW |
+| leakage | no limit | 1.34 mW | 1.32 mW |
+| static drop VDD / VSS, 1 GHz | 3 % per rail | 2.39 / 2.30 % | 2.30 / 1.61 % |
+| static drop VDD / VSS, 900 MHz | 3 % per rail | 2.16 / 2.07 % | 2.07 / 1.45 % |
+| signal wire | no limit | 969,305 um | 933,990 um |
+| timing models against the block (own) | within 3 ps | within 0.81 ps, both grades' constraints | within 0.84 ps, both grades' constraints |
+| scan shift, four-state check (own) | every chain | 16 chains, 10,541 registers; pass | 16 chains, 10,545 registers; pass |
+
+Release 2.1's figures (run 22) stand in its section below. Run 23's record
+gives the cells by class and the trials of both layouts.
 
 Release 2.1: the compact derivative
 -----------------------------------
@@ -323,45 +400,53 @@ scan, and the figures that are estimates.
 Known weaknesses
 ----------------
 
-- The derivative's placed count is 97,812, 188 under the ceiling of
-  98,000, and its placement is close to its limits: the west band fills
-  79.7% of its rows after placement repair (80% allowed) and 81.4% on the
-  final layout, and 1,532 nets cross macro column A against its 1,573 free
-  M6 tracks. The count follows the placement density, and the routes over
-  column A the crossing count (run 21), so a change to the derivative's
-  netlist or settings must be tried at placement and global route again.
-- The derivative's hold at the fast aged corner is +9.0 ps by the flow's
-  own timer, on the 9 ps that the plan keeps for a metal-only change, and
-  its highest data transition is 94.8 ps against the 93 ps aim (listed in
-  `signoff/pending`). The ECO now repairs the slews of its own routes,
-  which moved 12 nets on the derivative; a later metal change there has
-  less room than on release 2.0.
+- The derivative's placement is past one of its plan's limits: the west
+  band fills 81.9% of its rows after placement repair, over the 80% that
+  the plan accepts a trial at, and 82.7% on the final layout, and 1,612
+  nets cross macro column A against its 1,573 free M6 tracks. The layout
+  was taken because it routed clean and met every sign-off limit and own
+  check, and no other trial of run 23 routed.
+  On release 2.2's netlist the foot of column A did not route until
+  global placement was kept out of the channel under it (run 23); the box
+  was found on one netlist, and a change to the derivative's netlist or
+  settings must be tried at placement and routing again. Its placed count
+  varied from 97,129 to 99,650 with the netlist (run 23).
+- The derivative's hold at the fast aged corner is +9.0 ps, on the 9 ps
+  that the plan keeps for a metal-only change, its highest clock transition
+  59.6 ps against 60 ps, and its highest data transition 96.9 ps
+  against the 93 ps aim (listed in `signoff/pending`).
 - The derivative's clock latency is its own, and no check holds it to a
   reference, since no SoC has balanced a tree to it yet. The own clock tree
   report prints its port register arrival as reported only.
-- The placed count, 96,924 in release 2.0, is twice the first plan's 49,000
-  and 1,076 under the ceiling, so a next base has little room for more
-  spares or margin. The 8-read 4-write ARF, the write queues, the operand
-  path, the entry status and the alias table make 82,224 synthesized cells,
-  and the layout adds 10,989 repair buffers in placement for the 100 ps
-  transition limit and 2,566 hold cells (run 20). The plan derives the size
-  unit by unit.
+- The full-size layout's placed count, 97,807 in release 2.2, is twice
+  the first plan's 49,000 and 193 under the ceiling, so a next base has
+  little room for more spares or margin. The 8-read 4-write ARF, the write
+  queues, the operand path, the entry status and the alias table make
+  81,716 synthesized cells, and the layout adds 11,646 repair buffers in
+  placement for the 100 ps transition limit and 2,819 hold cells (run 23).
+  The plan derives the size unit by unit.
 - Release 2.0's spare grid is coarse outside `u_csr`'s corner: 23 by
   22.5 um in the west band, and 2 groups in the whole east band (the
   derivative's grid keeps every register within 19.44 um of a group). A change in the fill
   channel or the east band's writeback registers would find its spares
   20 um or more away. Release 2.0 places release 1.2's 38 groups afresh, all
   unused.
-- Setup at 1 GHz has +50.5 ps in sign-off, on the fan-out of
-  `u_operand.first_q`, and hold at the fast aged corner +9.1 ps, just over
-  the 9 ps that the plan keeps for a metal-only change.
+- The full-size layout's setup at 1 GHz is +6.5 ps in sign-off, and its
+  hold at the fast aged corner +6.9 ps, under the 9 ps that the plan keeps
+  for a metal-only change (listed in `signoff/pending`); a metal-only
+  change on it has less room than on release 2.0, which had +50.5 and
+  +9.1 ps.
 - The tree builder, given release 1.2's settings on the 1 GHz placement,
   put the port registers 4.7 ps ahead of release 1.3's clock arrival at the
   slow corner, and the ECO swaps the root buffer to bring them within 1 ps.
-  A tree built under the smaller root came out 12.6 ps late (run 18), so
-  another placement may need another root size; the own clock arrival check
-  fails if it does.
-- The highest data transition is 92.0 ps, on the 92 ps sizing aim (run 20).
+  A tree built under the smaller root came out 12.6 ps late (run 18), and
+  on the first netlist of release 2.2 the tree came out 12.1 ps late, which
+  no root size could mend (BUFx12f, the best, gave 4 ps); the final
+  netlist's tree lands at -3.4 ps (run 23). Another placement may need
+  another tree; the own clock arrival check fails if it does.
+- The full-size layout's highest data transition is 97.3 ps in sign-off
+  (96.6 ps own), over the 92 ps sizing aim (listed in `signoff/pending`);
+  release 2.0 had 92.0 ps (run 20).
   In run 13's trials, densities of 0.72 to 0.85 each left one small failure
   (a trunk jog, a macro clock slew, an ECO buffer chain in a full region)
   that a flow step now mends; another netlist may find a new one. A trial
@@ -392,6 +477,14 @@ Known weaknesses
   sign-off's (37 ps on the credit return of the 1 GHz layout), so the ECO
   repairs some port paths that need nothing. `make port-groups` times the
   ports with the open timer, which matches sign-off.
+- The APB side learns of a core reset only through `core_alive`, which
+  stays low after the reset until both handshakes have seen their requests
+  low. A core reset that meets no request may pass unseen by the APB side,
+  which is harmless, since nothing there depends on it; an access set up
+  in the few `pclk` cycles around a reset may end either way (interface
+  page, Resets). The reset window bench checks these rules on the RTL at
+  two `clk` periods with `pclk` at 10 ns, not on the netlist and not at
+  other clock ratios.
 - The counter proof starts at the register handshake's strobe, which it
   drives freely. The APB side, the crossing and the number of cycles an
   access takes to reach the core are not proved; the bench measures them at
@@ -436,14 +529,25 @@ of `u_csr`, release 1.2's among them, and requires each to fail its
 property. Both fit in CI, which runs them on every landing (about 80 s
 together), and `make signoff` runs them too. An undecided proof fails.
 
+The interface page's rules for APB accesses around each reset are checked
+on the RTL by `tb/reset_windows_tb.sv` (`make reset-windows`): 806 trials
+at each of 1.0 and 1.111 ns, with `rst_n` low for 4 to 70 `clk` cycles and
+`presetn` low for 3 to 6 `pclk` cycles at random phases, and an access set
+up from eight `pclk` edges before the fall to twelve after it. `make
+reset-windows-fails` takes back the settle hold after the APB reset, the
+armed acknowledge and `core_alive`'s wait for both handshakes, one at a
+time on copies of the RTL, and requires the bench to fail each. Both run in
+CI and in `make signoff`, in seconds.
+
 CI (`.ci/run`) runs `make ci`: the sign-off tool's lock, design, bench,
-coverage and mutant checks, the counter proof and its broken copies, release
-2.0's flow to placement with its floorplan check, equivalence of the placed
-netlist and sign-off's early checks at 1 GHz, then the derivative's flow to
-placement with its floorplan check, the pin placement's failing case on a
-13.8 um fill channel, and the derivative's early checks. It passed in
-1,857 s on commit 9f946d3, while two layout flows ran beside it on the same
-machine; alone, release 2.0's part took 740 s on 229da91.
+coverage and mutant checks, the counter proof and its broken copies, the
+reset window bench and its failing cases, the full-size layout's flow to
+placement with its floorplan check, equivalence of the placed netlist and
+sign-off's early checks at 1 GHz, then the derivative's flow to placement
+with its floorplan check, the pin placement's failing case on a 13.8 um
+fill channel, and the derivative's early checks. It passed in 917 s on
+commit a037a23, run with an empty `HOME` from a clean clone, while the
+derivative's sign-offs ran beside it (run 23).
 
 Using the repository
 --------------------
@@ -460,16 +564,17 @@ with `LAYOUT=yampa_rob_c` (into `build/flow_c`, `build/handoff_c`,
 | `make final` | clock tree, routing, ECO, fill, GDS, own reports and pictures |
 | `make function` | the sign-off tool's lock, design, bench, coverage and mutant checks |
 | `make proof`, `make proof-fails` | the formal proof of `u_csr`'s conflict counters; each broken copy of `u_csr` must fail its property |
+| `make reset-windows`, `make reset-windows-fails` | APB accesses around each reset against the interface page's Resets section, on the RTL at 1 GHz and 900 MHz; the same bench with each reset repair taken back, which must fail |
 | `make ci` | what `.ci/run` runs on every landing |
 | `make handoff` | every hand-off view from the final layout into `build/handoff` (`make gds`, `lef`, `liberty`, `netlist`, `spef`, `sdc`, `pins` build one each) |
 | `make views-update` | copies the built Liberty models into `views/`, or the derivative's LEF, models and pin order into `views/yampa_rob_c/` |
 | `make check-models` | each Liberty model against the block's own timing at its corner and mode (`MODEL_CONSTRAINTS=constraints/yampa_rob_1g` for the 1 GHz constraints) |
 | `make check-transitions-fails` | weakens the final layout's most loaded data buffer and requires the transition check to fail |
 | `make check-spares-fails` | resizes one spare of the final layout and requires the spare check to fail |
-| `make check-clock-arrival-fails` | swaps the final layout's clock root for a BUFx4 and requires the port registers' clock arrival check to fail |
+| `make check-clock-arrival-fails` | swaps the final layout's clock root for a BUFx2 and requires the port registers' clock arrival check to fail |
 | `make port-groups` | each port group's worst setup slack under the aged constraints at the slow corner, with and without the derates, by the open timer |
 | `make signoff` | both layouts side by side from the sources, their hand-off views, sign-off of each at 1 GHz and at 900 MHz, every own check and the counter proof; `SIGNOFF_LAYOUTS=yampa_rob_c` selects one layout |
-| `make check-layout-digest`, `make check-layout-digest-fails` | release 2.0's stage DEFs against their recorded digests; the same check on a layout with its M9 straps moved one track, which must fail |
+| `make check-layout-digest`, `make check-layout-digest-fails` | the full-size layout's stage DEFs against the digests recorded from release 2.2; the same check on a layout with its M9 straps moved one track, which must fail |
 | `make check-spare-distance`, `make check-spare-distance-fails` | every register of the derivative within 20 um of a spare group centre; the same check with four groups taken out, which must fail |
 | `make check-pin-sequence`, `make check-pin-sequence-fails` | a pin order (`PIN_CANDIDATE`) in release 2.0's sequence of edge, order, interface, lane and port; the same check on two swapped ports, which must fail |
 | `make check-pin-pitch-fails` | the pin placement must refuse a 13.8 um fill channel, where M7 pins would stand under two tracks apart |
@@ -496,4 +601,5 @@ Documents
 | `doc/design_review.rst` | review findings and the test or run that covers each |
 | `doc/integration.rst` | notes for the SoC team and the hand-off views |
 | `formal/README.rst` | the conflict counter proof: properties, covers, broken copies, assumptions |
+| `eco/README.rst` | release 1.3's ECO patches and scripts, kept outside the build, and the commit at which they run |
 | `runs/runs.rst` | the run table, with a record of each run that decided something |
